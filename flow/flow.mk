@@ -1,4 +1,4 @@
-# Implementation flow through placement
+# Implementation flow
 
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= rtl/hmu_pkg.sv $(filter-out rtl/hmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -55,7 +55,7 @@ define flow_key
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final eco views signoff check-flow flow-report flow-congestion flow-picture flow-clean flow-FORCE
+.PHONY: synth floorplan place cts grt route final eco views signoff check-flow flow-report flow-congestion flow-picture flow-picture-routed flow-clean flow-FORCE
 
 synth: $(FLOW_STAMPS)/sdc.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -160,13 +160,19 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	touch $@
 
 # Repair what the routed database still misses, as a variant of its own, then report and stream it again
+# Each round checks the last round's result, and the sixth check only reports.
 # With nothing to repair the script writes the database unchanged, so the ECO results always hold the final block.
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/haro_hmu/eco
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
 	rm -rf $(FLOW_ECO_RESULTS)
-	HMU_ECO_IN=$(FLOW_RESULTS)/6_final.odb HMU_ECO_OUT=$(FLOW_ECO_RESULTS) HMU_BUILD=$(FLOW_WORK) \
-	  HMU_SDC_FILE=$(FLOW_ROOT)/constraints/haro_hmu.sdc $(FLOW_OPENROAD) flow/eco.tcl
+	for round in 1 2 3 4 5 6; do \
+	  for step in check repair; do \
+	    HMU_ECO_STEP=$$step HMU_ECO_IN=$(FLOW_RESULTS)/6_final.odb HMU_ECO_OUT=$(FLOW_ECO_RESULTS) HMU_BUILD=$(FLOW_WORK) \
+	      HMU_SDC_FILE=$(FLOW_ROOT)/constraints/haro_hmu.sdc $(FLOW_OPENROAD) flow/eco.tcl || exit 1; \
+	    if [ "$$(cat $(FLOW_ECO_RESULTS)/eco_needed.txt)" = 0 ] || [ $$round = 6 ]; then break 2; fi; \
+	  done; \
+	done
 	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-gds
@@ -193,9 +199,9 @@ FLOW_FINAL_CHECKS = XCHECK_NETLIST=$(FLOW_ECO_RESULTS)/6_final.v SCAN_SHIFT_DB=$
   IDLE_POWER_NETLIST=$(FLOW_ECO_RESULTS)/6_final.v IDLE_POWER_SPEF=$(FLOW_ECO_RESULTS)/6_final.spef
 
 signoff: views
-	signoff run signoff/haro_hmu.toml --out $(SIGNOFF_OUT) -j 8; echo $$? > $(FLOW_WORK)/signoff_status.txt
+	signoff run signoff/haro_hmu.toml --out $(SIGNOFF_OUT) -j 8 --record; echo $$? > $(FLOW_WORK)/signoff_status.txt
 	status=0; \
-	$(MAKE) --no-print-directory $(FLOW_FINAL_CHECKS) checks || status=1; \
+	$(MAKE) -k --no-print-directory $(FLOW_FINAL_CHECKS) checks || status=1; \
 	for netlist in $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v $(FLOW_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/haro_hmu.v; do \
 	  tclsh scripts/cell_list.tcl check $$netlist || status=1; \
 	done; \
@@ -222,6 +228,10 @@ flow-congestion: place
 flow-picture: place
 	HMU_PICTURE=$(FLOW_WORK)/haro_hmu_placed.png QT_QPA_PLATFORM=offscreen $(FLOW_CHECK_ENV) \
 	  openroad -exit -no_init -no_splash flow/picture.tcl
+
+flow-picture-routed: eco
+	HMU_PICTURE=$(FLOW_WORK)/haro_hmu_routed.png HMU_PICTURE_ROUTING=1 QT_QPA_PLATFORM=offscreen \
+	  HMU_PLACED_ODB=$(FLOW_ECO_RESULTS)/6_final.odb openroad -exit -no_init -no_splash flow/picture.tcl
 
 flow-clean:
 	rm -rf $(FLOW_WORK)

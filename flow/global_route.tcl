@@ -4,10 +4,10 @@
 # conb_1 abutting some cells breaks npc.2 in the GDS.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# Reserve more of met1 for pin access than the platform's flat 0.2, and less of met3 and met4
-# These are set here and not for the placer, which reads them too and then packs the cells. At 0.35 on met2 the GCells over the SRAMs' band-facing edges, mostly macro, kept 7 overflows on the SRAM pin nets, so met2 stays at 0.2.
+# Reserve more of met1 and met2 for pin access than the platform's flat 0.2, and less of met3 and met4
+# These are set here and not for the placer, which reads them too and then packs the cells.
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
@@ -40,7 +40,7 @@ foreach macro [$block getInsts] {
       $inst setLocation $x [expr {[$box yMax] + $strip + $dbu}]
       incr moved
     } elseif {!$south_macro && [$cell yMax] <= [$box yMin] && [$cell yMax] > [$box yMin] - $strip} {
-      $inst setLocation $x [expr {[$box yMin] - $strip - $dbu - [$cell dy]}]
+      $inst setLocation $x [expr {[$box yMin] - $strip - $dbu - [$cell getDY]}]
       incr moved
     }
   }

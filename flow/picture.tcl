@@ -1,6 +1,6 @@
-# Placed layout picture
+# Layout picture
 
-# Run as: HMU_PLACED_ODB=... HMU_PICTURE=... QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
+# Run as: HMU_PLACED_ODB=... HMU_PICTURE=... [HMU_PICTURE_ROUTING=1] QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl
 read_db $::env(HMU_PLACED_ODB)
 
 proc draw_picture {} {
@@ -15,6 +15,11 @@ proc draw_picture {} {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Shape Types/Routing/*" visible false
   gui::set_display_controls "Misc/Scale bar" visible true
+  if {[info exists ::env(HMU_PICTURE_ROUTING)]} {
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+  }
   gui::fit
 
   # Colour each lane's front and back half, one highlight group each

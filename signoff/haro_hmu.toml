@@ -3,6 +3,9 @@
 include = "signoff/haro_hmu.limits.toml"
 design = "design.json"
 
+# Triple every tool's time-out for a 2.8 by 1.7 mm block of 83,000 instances before fill
+patience = 3
+
 [files]
 synth = "build/flow/results/sky130hd/haro_hmu/base/1_2_yosys.v"
 odb = "build/flow/results/sky130hd/haro_hmu/eco/6_final.odb"
