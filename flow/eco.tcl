@@ -371,7 +371,7 @@ foreach net [$block getNets] {
 # One buffer drove up to 800 um of wire into the SRAM's large clock pin, which broke the pin's antenna rule. Moved to the pin instead, three such buffers loaded their shared upper net with 2 mm of wire and made its leaves the latest of the tree.
 set pin_buffers 0
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_sram_* [$inst getName]]} {
+  if {![regexp {^clkbuf_sram_[0-9]+$} [$inst getName]]} {
     continue
   }
   set sram_pin NULL
@@ -406,15 +406,29 @@ foreach inst [$block getInsts] {
     puts [format "eco: %s moved back beside %s, %.0f um from its pin" [$inst getName] [$nearest getName] $best]
     incr clock_edits
   }
-  if {$best > 300} {
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[output_net $inst] getName]] \
-      -load_pins [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]] -location [list $pin_x $pin_y] \
-      -buffer_name clkbuf_sram_pin_$pin_buffers -net_name clknet_sram_pin_$pin_buffers
-    puts [format "eco: %s/%s driven from a buffer at the pin, %.0f um from %s" \
-      [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] $best [$inst getName]]
-    incr pin_buffers
-    incr clock_edits
+  if {$best <= 300} {
+    continue
   }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[output_net $inst] getName]] \
+    -load_pins [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]] -location [list $pin_x $pin_y] \
+    -buffer_name clkbuf_sram_pin_$pin_buffers -net_name clknet_sram_pin_$pin_buffers
+  puts [format "eco: %s/%s driven from a buffer at the pin, %.0f um from %s" \
+    [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] $best [$inst getName]]
+  incr pin_buffers
+  incr clock_edits
+
+  # Take the SRAM's branch one level up the tree, beside the buffer that drives its leaf
+  # The buffer at the pin adds a level, which put the SRAM 0.3 to 0.6 ns after the registers of its leaf.
+  set upper [[[$inst findITerm A] getNet] getFirstOutput]
+  if {$upper eq "NULL" || ![is_clock_buffer [$upper getInst]]} {
+    continue
+  }
+  set upper_inst [$upper getInst]
+  [$inst findITerm A] disconnect
+  [$inst findITerm A] connect [[$upper_inst findITerm A] getNet]
+  lassign [$upper_inst getLocation] x y
+  $inst setLocation $x $y
+  puts "eco: [$inst getName] moved up beside [$upper_inst getName]"
 }
 
 # Copy the driver of each clock net over the typical-corner clock slew limit, and give the copy the far half of its registers
@@ -488,11 +502,11 @@ if {!$clock_edits} {
   set delayed 0
   dict for {leaf arrival} $arrivals {
     set inst [sta::sta_to_db_inst [get_cells $leaf]]
-    if {$arrival >= $latest - 0.45 || ![regexp {__clkbuf_} [[$inst getMaster] getName]] || [llength [lindex [clock_loads [output_net $inst]] 0]]} {
+    if {$arrival >= $latest - 0.5 || ![regexp {__clkbuf_} [[$inst getMaster] getName]] || [llength [lindex [clock_loads [output_net $inst]] 0]]} {
       continue
     }
     lassign [$inst getLocation] x y
-    set cell [expr {$arrival < $latest - 0.6 ? "sky130_fd_sc_hd__clkbuf_2" : "sky130_fd_sc_hd__clkbuf_1"}]
+    set cell [expr {$arrival < $latest - 0.65 ? "sky130_fd_sc_hd__clkbuf_2" : "sky130_fd_sc_hd__clkbuf_1"}]
     insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $leaf/A]] \
       -load_pins [get_pins $leaf/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name eco_delay_$delayed -net_name eco_delay_net_$delayed

@@ -191,7 +191,7 @@ $(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/eco.done flow/views.tcl
 	cp $(FLOW_ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/haro_hmu.gds
 	touch $@
 
-# Full sign-off of the final block, then the project's own checks on it
+# Full sign-off of the final block, then the project's own checks on it and on their bad inputs
 # Every stage above is rebuilt first where its inputs changed, from synthesis to the ECO's GDS.
 SIGNOFF_OUT = build/signoff/haro_hmu
 FLOW_FINAL_CHECKS = XCHECK_NETLIST=$(FLOW_ECO_RESULTS)/6_final.v SCAN_SHIFT_DB=$(FLOW_ECO_RESULTS)/6_final.odb \
@@ -202,6 +202,7 @@ signoff: views
 	signoff run signoff/haro_hmu.toml --out $(SIGNOFF_OUT) -j 8 --record; echo $$? > $(FLOW_WORK)/signoff_status.txt
 	status=0; \
 	$(MAKE) -k --no-print-directory $(FLOW_FINAL_CHECKS) checks || status=1; \
+	$(MAKE) --no-print-directory $(FLOW_FINAL_CHECKS) selftest || status=1; \
 	for netlist in $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v $(FLOW_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/haro_hmu.v; do \
 	  tclsh scripts/cell_list.tcl check $$netlist || status=1; \
 	done; \
