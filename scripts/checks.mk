@@ -31,3 +31,50 @@ idle-power:
 	scripts/workload_activity.sh $(IDLE_POWER_NETLIST) $(IDLE_POWER_WORK)
 	HMU_POWER_NETLIST=$(IDLE_POWER_NETLIST) HMU_POWER_SPEF=$(IDLE_POWER_SPEF) HMU_POWER_ACTIVITY=$(IDLE_POWER_WORK) \
 	  HMU_FLOW_BUILD=$(CHECKS_BUILD) sta -no_init -no_splash -exit scripts/idle_power.tcl
+
+# Each own check on a bad input
+SELFTEST_WORK ?= build/selftest
+SELFTEST_PLACED_ODB ?= $(CHECKS_BUILD)/results/sky130hd/haro_hmu/base/3_place.odb
+SELFTEST_SYNTH_NETLIST ?= $(CHECKS_BUILD)/results/sky130hd/haro_hmu/base/1_2_yosys.v
+SELFTEST_SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+SELFTEST_SCAN_FLOP ?= g_front[2].u_front.u_slope_x.divisor[5][7]
+SELFTEST_SKEW_SINK ?= u_prev_height.u_macro
+EXPECT_FAILURE = scripts/expect_failure.sh $(SELFTEST_WORK)
+
+# Keep the workload activity of the idle-power check, and rebuild it only for a newer netlist
+$(IDLE_POWER_WORK)/load.vcd: $(IDLE_POWER_NETLIST)
+	scripts/workload_activity.sh $(IDLE_POWER_NETLIST) $(IDLE_POWER_WORK)
+
+selftest: $(IDLE_POWER_WORK)/load.vcd
+	rm -rf $(SELFTEST_WORK)
+	mkdir -p $(SELFTEST_WORK)
+	$(EXPECT_FAILURE) xcheck '^XCHECK FAIL: .*control outputs unknown: .*hgt_out_eof x' \
+	  "tclsh tests/cases/unknown_output.tcl $(XCHECK_NETLIST) $(SELFTEST_WORK)/unknown_eof.v hgt_out_eof && \
+	  XCHECK_RTL=0 XCHECK_WORK=$(SELFTEST_WORK)/xcheck scripts/xcheck.sh $(SELFTEST_WORK)/unknown_eof.v"
+	$(EXPECT_FAILURE) scan-shift '^SCAN SHIFT FAIL: chain [0-9]+ traced at [0-9]+ flip-flops has [0-9]+ mismatches[^;]*$$' \
+	  "tclsh tests/cases/tie_scan_enable.tcl $(SELFTEST_SCAN_NETLIST) $(SELFTEST_WORK)/scan_enable_tied.v '$(SELFTEST_SCAN_FLOP)' && \
+	  SCAN_SHIFT_WORK=$(SELFTEST_WORK)/scan_shift scripts/scan_shift.sh $(SELFTEST_WORK)/scan_enable_tied.v"
+	$(EXPECT_FAILURE) clock-skew '^CLOCK SKEW FAIL: .*fast skew' \
+	  "tclsh tests/cases/slow_clock_pin.tcl $(CLOCK_SKEW_SPEF) $(SELFTEST_WORK)/slow_clock_pin.spef $(SELFTEST_SKEW_SINK) clk0 1000 && \
+	  HMU_SKEW_ODB=$(CLOCK_SKEW_DB) HMU_SKEW_SPEF=$(SELFTEST_WORK)/slow_clock_pin.spef HMU_FLOW_BUILD=$(CHECKS_BUILD) \
+	  openroad -exit -no_init scripts/clock_skew.tcl"
+	$(EXPECT_FAILURE) idle-power '^IDLE POWER FAIL: idle power is 100\.0% of full load' \
+	  "mkdir -p $(SELFTEST_WORK)/idle_power && \
+	  python3 scripts/vcd_window.py $(IDLE_POWER_WORK)/load.vcd --window load 0 2500 $(SELFTEST_WORK)/idle_power/load.vcd \
+	  --window idle 0 2500 $(SELFTEST_WORK)/idle_power/idle.vcd && \
+	  HMU_POWER_NETLIST=$(IDLE_POWER_NETLIST) HMU_POWER_SPEF=$(IDLE_POWER_SPEF) HMU_POWER_ACTIVITY=$(SELFTEST_WORK)/idle_power \
+	  HMU_FLOW_BUILD=$(CHECKS_BUILD) sta -no_init -no_splash -exit scripts/idle_power.tcl"
+	$(EXPECT_FAILURE) cell-list '^CELL LIST FAIL: 1 instances outside the approved list' \
+	  "tclsh scripts/cell_list.tcl check tests/cases/cell_list_bad.v"
+	$(EXPECT_FAILURE) check-placed '^CHECK PLACED FAIL: channels, pins$$' \
+	  "HMU_PLACED_ODB=$(SELFTEST_PLACED_ODB) HMU_BAD_ODB=$(SELFTEST_WORK)/moved_macro.odb \
+	  openroad -exit -no_init -threads 3 tests/cases/move_macro.tcl && \
+	  HMU_PLACED_ODB=$(SELFTEST_WORK)/moved_macro.odb HMU_SYNTH_NETLIST=$(SELFTEST_SYNTH_NETLIST) \
+	  openroad -exit -no_init -threads 3 scripts/check_placed.tcl"
+	@missed=$$(grep -c ' missed ' $(SELFTEST_WORK)/verdicts.txt); \
+	run=$$(wc -l < $(SELFTEST_WORK)/verdicts.txt); \
+	if [ "$$missed" -eq 0 ] && [ "$$run" -eq 6 ]; then \
+	  echo "SELFTEST PASS: $$run checks failed on their bad inputs"; \
+	else \
+	  echo "SELFTEST FAIL: $$missed of $$run checks did not fail as expected"; exit 1; \
+	fi

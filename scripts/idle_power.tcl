@@ -105,7 +105,7 @@ set power {}
 foreach window {load idle} {
   puts "idle_power: measuring the $window window"
   set ::env(HMU_POWER_WINDOW) $window
-  set status [catch {exec sta -no_init -no_splash -exit -threads 4 [file normalize [info script]] 2>@1} output]
+  set status [catch {exec sta -no_init -no_splash -exit -threads 3 [file normalize [info script]] 2>@1} output]
   set lines [split $output "\n"]
   set log [open $activity/power_$window.log w]
   puts $log $output

@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 flow_results=build/flow/results/sky130hd/haro_hmu/base
 design="${1:-$flow_results/6_final.odb}"
-work=build/checks/scan_shift
+work="${SCAN_SHIFT_WORK:-build/checks/scan_shift}"
 bench=tests/scan_shift_tb.sv
 run_limit=1800
 
@@ -24,6 +24,10 @@ models=(tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v tb/models/sky130_sram_1kby
 for file in "$design" "$bench" scripts/scan_chains.py "${models[@]}"; do
   [ -f "$file" ] || fail "$file is missing"
 done
+case "$work" in
+  build/?*) ;;
+  *) fail "the work folder $work is not under build/" ;;
+esac
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -33,7 +37,7 @@ case "$design" in
     netlist="$work/netlist.v"
     echo "scan_shift: writing $netlist from $design"
     printf 'read_db %s\nwrite_verilog %s\n' "$design" "$netlist" > "$work/write_netlist.tcl"
-    if ! openroad -exit -no_init -threads 4 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
+    if ! openroad -exit -no_init -threads 3 "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1 \
         || [ ! -s "$netlist" ]; then
       tail -n 5 "$work/write_netlist.log"
       fail "openroad did not write a netlist from $design"
@@ -64,8 +68,10 @@ lane_msb=$(sed -nE 's/^\s*output \[([0-9]+):0\] hgt_out_lane_valid;.*/\1/p' "$ne
 [ -n "$lane_msb" ] || fail "no hgt_out_lane_valid port in $netlist"
 
 # Compile and shift
+# Give the flip-flops a 1 ns clock-to-output delay. The clock tree buffers and gates of a routed netlist add zero-delay
+# steps in front of some flip-flops, so with #0 a stage can take its neighbor's new value and the chain shifts short.
 echo "scan_shift: compiling with $((lane_msb + 1)) lanes"
-if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s scan_shift_tb -P"scan_shift_tb.LANES=$((lane_msb + 1))" \
+if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s scan_shift_tb -P"scan_shift_tb.LANES=$((lane_msb + 1))" \
     -o "$work/scan_shift.vvp" "$bench" "$netlist" "${models[@]}" > "$work/build.log" 2>&1; then
   grep -E 'error|assert' "$work/build.log" | head -n 5 | sed 's/^/    /'
   fail "the netlist does not compile in Icarus, see $work/build.log"

@@ -49,8 +49,10 @@ sed -E "s/localparam int LANES = [0-9]+;/localparam int LANES = $((lane_msb + 1)
 grep -q "localparam int LANES = $((lane_msb + 1));" "$package" || fail "no LANES parameter in rtl/hmu_pkg.sv"
 
 # Build the bench around the netlist, dumping the block's nets
+# Keep the modules apart with -fno-inline. With the routed netlist inlined into the traced bench, Verilator 5.046 stops
+# in V3Localize with "AstVarRef not under function" at the bench's forked clock task.
 echo "workload_activity: building $netlist with $((lane_msb + 1)) lanes in $work"
-if ! verilator --binary --timing --trace --trace-underscore -j 4 -Wno-fatal -Wno-lint -Wno-style \
+if ! verilator --binary --timing --trace --trace-underscore -j 3 -fno-inline -Wno-fatal -Wno-lint -Wno-style \
     --timescale 1ns/1ps \
     --top-module workload_dump -Mdir "$work/obj" -o workload_dump \
     "$package" "$netlist" "${models[@]}" tb/haro_hmu_tb.sv tests/workload_dump.sv > "$work/build.log" 2>&1; then

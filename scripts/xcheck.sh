@@ -5,7 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 flow_results=build/flow/results/sky130hd/haro_hmu/base
 netlist="${1:-$flow_results/6_final.v}"
-work=build/checks/xcheck
+work="${XCHECK_WORK:-build/checks/xcheck}"
 bench=tests/xcheck_tb.sv
 run_limit=1800
 reasons=()
@@ -53,8 +53,10 @@ simulate() {
   local status
   local last
 
+  # Give the flip-flops and latches a 1 ns clock-to-output delay. With #0 the zero-delay clock tree buffers and gates
+  # of a routed netlist let a flip-flop late on the tree take the new value of one early on it.
   echo "xcheck: compiling $name"
-  if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#0 -s xcheck_tb -P"xcheck_tb.LANES=$lanes" \
+  if ! iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -s xcheck_tb -P"xcheck_tb.LANES=$lanes" \
       -o "$work/$name.vvp" rtl/hmu_pkg.sv "$bench" "$@" "${models[@]}" > "$work/$name.build.log" 2>&1; then
     grep -E 'error|assert|sorry' "$work/$name.build.log" | head -n 5 | sed 's/^/    /'
     reasons+=("$name does not compile in Icarus: $(grep -m 1 -E 'error|assert' "$work/$name.build.log")")

@@ -183,6 +183,7 @@ module haro_hmu_tb;
   bit reg_timed = 1'b1;
   bit reg_aborted = 1'b0;
   realtime reg_ack_time = 0.0;
+  int reg_cycles = 0;
 
   // frame jobs
   int job_count = 0;
@@ -660,6 +661,7 @@ module haro_hmu_tb;
       end
     end
     reg_ack_time = $realtime;
+    reg_cycles = cycles - 1;
     read_data = reg_rdata;
     // count edges from the one launching reg_req to the one launching reg_ack
     if (!reg_aborted && reg_timed && reset_mark == reset_count && cycles - 1 > 8) begin
@@ -1749,6 +1751,115 @@ module haro_hmu_tb;
     add_job(0, -1);
     run_jobs();
     drain();
+
+    // each reset alone and both together in scan mode, then pixels in functional mode
+    scan_resets(1'b1, 1'b0);
+    scan_resets(1'b0, 1'b1);
+    scan_resets(1'b1, 1'b1);
+    clear_jobs();
+    add_job(1, -1);
+    run_jobs();
+    drain();
+  endtask
+
+  // Pulse the resets in scan mode with the pipeline drained. The bypass lets them act at once.
+  task automatic scan_resets(bit pixel, bit register);
+    realtime fall;
+    realtime rise;
+    logic [31:0] data;
+    logic [31:0] kept [3];
+    logic [10:0] columns [3];
+
+    // leave configuration that a pixel reset must clear
+    $display("scan mode reset: rst_pix_n %0d, rst_reg_n %0d", pixel, register);
+    drain();
+    reg_write(SPECULAR, 32'h0000_005A);
+    reg_write(CONFIDENCE, 32'h0000_3377);
+    columns = '{11'd0, 11'd511, 11'd1023};
+    foreach (columns[i]) begin
+      reg_read(columns[i], kept[i]);
+    end
+
+    // enter scan mode with functional clocks and scan_en low
+    to_pixel_drive_point();
+    scan_mode = 1'b1;
+    repeat (3) @(posedge clk_pix);
+    #(0.5 + real'(random_below(110)) / 10.0);
+    if (pix_in_ready !== 1'b1 || hgt_out_valid !== 1'b0) begin
+      fail($sformatf("pix_in_ready %b hgt_out_valid %b in scan mode before the reset", pix_in_ready,
+                     hgt_out_valid));
+    end
+
+    // assert the resets and check that they act without a clock edge
+    fall = $realtime;
+    reset_count++;
+    if (register) begin
+      ack_low_start = fall;
+      ack_low_end = fall + RESET_NS;
+      rst_reg_n = 1'b0;
+    end
+    if (pixel) begin
+      hold_free_until = fall + RESET_NS + 4.0 * pix_period;
+      rst_pix_n = 1'b0;
+    end
+    for (int step = 0; step < int'(RESET_NS); step++) begin
+      #(step == 0 ? 0.1 : 1.0);
+      if (pixel && (pix_in_ready !== 1'b0 || hgt_out_valid !== 1'b0)) begin
+        fail($sformatf("pix_in_ready %b hgt_out_valid %b %0.1f ns after rst_pix_n fell in scan mode",
+                       pix_in_ready, hgt_out_valid, $realtime - fall));
+      end
+    end
+    #0.9;
+    rst_pix_n = 1'b1;
+    rst_reg_n = 1'b1;
+    rise = $realtime;
+
+    // forget what the pixel domain lost
+    if (pixel) begin
+      reset_shadows();
+      frames_done = 0;
+      status_expect = '0;
+      status_free = '0;
+      head_active = 1'b0;
+      tail_active = 1'b0;
+    end
+
+    // an access in the first clk_reg cycle after the resets, beside the pixel side's check
+    reg_timed = 1'b0;
+    fork
+      reg_expect(ID, RESET_VALUE[index_of(ID)]);
+      begin
+        // The synchronizers are bypassed, so the second clk_pix edge finds the domain out of reset.
+        repeat (2) @(posedge clk_pix);
+        #(drive_delay);
+        if (pix_in_ready !== 1'b1) begin
+          fail($sformatf("pix_in_ready still low %0.1f ns after the resets rose in scan mode",
+                         $realtime - rise));
+        end
+      end
+    join
+    reg_timed = 1'b1;
+    $display("first access after the reset took %0d clk_reg cycles", reg_cycles);
+    if (!pixel && reg_cycles > 6) begin
+      fail($sformatf("the first access after rst_reg_n rose in scan mode took %0d clk_reg cycles",
+                     reg_cycles));
+    end
+    reg_expect(SPECULAR, pixel ? RESET_VALUE[index_of(SPECULAR)] : 32'h0000_005A);
+    reg_expect(CONFIDENCE, pixel ? RESET_VALUE[index_of(CONFIDENCE)] : 32'h0000_3377);
+    foreach (columns[i]) begin
+      reg_read(columns[i], data);
+      if (data !== kept[i]) begin
+        fail($sformatf("CAL[%0d] reads %h after a scan mode reset, %h before", columns[i], data,
+                       kept[i]));
+      end
+    end
+    check_status();
+
+    // leave scan mode once the synchronizers have released as well
+    wait_pixel_domain();
+    to_pixel_drive_point();
+    scan_mode = 1'b0;
+    repeat (3) @(posedge clk_pix);
   endtask
 
   // Run
