@@ -1,11 +1,10 @@
 Haro-HMU design review
 ======================
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later from the plan alone. Each row is
-a failing case that they showed, the fix that went into the plan or the
-design, and the test or run that covers it. Bench runs are named by their
-``+test=`` argument.
+Each row is a failing case found in the plan, first before design work
+and again later from the plan alone, with the fix that went into the plan
+or the design and the test or run that covers it. Bench runs are named by
+their ``+test=`` argument.
 
 First review
 ------------
@@ -87,7 +86,7 @@ First review
      - medium
      - The budget is 9.8 ns, derived in the specification, and the divider
        takes one or two quotient bits a stage as placed timing allows.
-     - Placed timing at the slow corner.
+     - Sign-off setup timing at the slow corner, +0.619 ns in R06.
    * - DR-11
      - No cell meets the SRAMs' 0.04 ns input slew limit.
      - medium

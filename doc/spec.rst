@@ -5,7 +5,7 @@ Haro-HMU merges fringe-phase height with photometric slope for one stripe of
 a 3D AOI head's image processor. Four instances cover a 4,096-column frame,
 so one instance sees stripes of up to 1,024 columns. The block takes
 ``LANES`` pixels per cycle, one for each row lane, and returns one height and
-one quality code for each lane and cycle. ``LANES`` is 4 in this release.
+one quality code for each lane and cycle. ``LANES`` is 3 in this release.
 The block is one flat level, ``haro_hmu``, built in sky130hd on the
 restricted cell list and closed at 80 MHz.
 
@@ -216,10 +216,10 @@ Throughput
 
 The pipeline advances once for each accepted beat, so frames streamed back
 to back with the output always ready run at one pixel per lane and cycle,
-320 Mpixel/s at four lanes and 80 MHz. The deferred row costs nothing while
-frames follow each other. Only a flush, which happens between frames that
-are apart by more than ``IDLE_LIMIT`` cycles or that change W, costs
-W + 32 cycles.
+240 Mpixel/s at three lanes and 80 MHz (320 Mpixel/s at four). The
+deferred row costs nothing while frames follow each other. Only a flush,
+which happens between frames that are apart by more than ``IDLE_LIMIT``
+cycles or that change W, costs W + 32 cycles.
 
 Pipeline
 --------

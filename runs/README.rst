@@ -3,7 +3,10 @@ Runs
 
 Each row is one run of the flow. WNS and TNS are setup slack at the slow
 corner in ns, hold is the worst hold slack at the fast corner in ns, and
-area is the standard-cell area in um2 without the SRAMs.
+area is the standard-cell area in um2 without the SRAMs. From R05 on, the
+figures are the sign-off run's, with extracted parasitics, and DRC is the
+count of the sign-off deck. ``signoff.csv`` holds the figures of the last
+recorded sign-off run.
 
 ===== ======== ================== ====== ====== ====== ========= ===== ========
 Run   Commit   Stage reached      WNS    TNS    Hold   Overflow  DRC   Area
@@ -13,4 +16,6 @@ R02-1 939344e  placement          +0.002 0.00          1
 R02-2 728fa38  placement          -2.007 -23.14        0
 R02-3 b20a86c  placement          +1.549 0.00          0
 R04   b20a86c  clock tree         +0.016 0.00   +0.050                 371,780
+R05   727abc1  routed, sign-off   +0.622 0.00   +0.047 0         0     384,450
+R06   ee78ccb  ECO, sign-off      +0.619 0.00   +0.051 0         0     384,860
 ===== ======== ================== ====== ====== ====== ========= ===== ========
