@@ -55,3 +55,44 @@ The earliest leaves are never delayed. The tree builder hangs a dummy load
 the ECO counts it as a clock buffer, so it takes these leaves for upper
 buffers and skips them. Counting only buffers that drive a net is the next
 fix. It changes the first round's choices too, so it needs a full ECO run.
+
+Sign-off
+--------
+
+``signoff run --record`` in ``make signoff`` passed 27 checks and failed
+electrical on one SRAM output pin, which the ECO's own extraction had read
+just under its limit::
+
+    FAIL  electrical   17 of 19 items passed, 445 s
+            fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_prev_slope_odd.u_macro/dout0[7] 28.32 fF (at most 27.56)
+    SIGNOFF FAIL haro_hmu (not signed off): 27 passed; failed: electrical; open: goals
+
+antenna, parasitics, power, ir and clocks, which failed in R05, now pass,
+with a worst static drop of 0.05% on each rail and no clock pin over the
+0.15 ns slew limit. With the pin listed in ``signoff/pending``, the same
+command on the same database ends ``SIGNOFF OPEN``.
+
+============================= ===================================
+Figure                        R06
+============================= ===================================
+setup WNS at slow, both modes +0.619 ns
+worst hold, both modes        +0.051 ns
+standard-cell area            384,860 um2
+wire length                   1,956,100 um
+power at the workload         139.87 mW, estimate
+============================= ===================================
+
+Own checks
+----------
+
+============================== ==============================================================
+Check                          Result on the final netlist
+============================== ==============================================================
+four-state (Icarus)            ``XCHECK PASS`` on the synthesized and the final netlist
+scan shift                     ``SCAN SHIFT PASS``, 9 chains of 86 to 772 flip-flops
+``clk_pix`` skew               ``CLOCK SKEW FAIL: slow skew 0.668 ns over 0.6 ns``
+idle power                     ``IDLE POWER PASS``, 7.930 mW idle against 66.122 mW, 12.0%
+cell list                      ``CELL LIST PASS`` on the synthesized, routed, ECO and view netlists
+floorplan and scan             ``CHECK PLACED PASS``, 46.03% starting utilization, 1.6012:1
+self-test                      ``SELFTEST PASS: 6 checks failed on their bad inputs``
+============================== ==============================================================
