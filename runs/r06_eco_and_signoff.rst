@@ -70,7 +70,9 @@ just under its limit::
 antenna, parasitics, power, ir and clocks, which failed in R05, now pass,
 with a worst static drop of 0.05% on each rail and no clock pin over the
 0.15 ns slew limit. With the pin listed in ``signoff/pending``, the same
-command on the same database ends ``SIGNOFF OPEN``.
+command on the same database ends::
+
+    SIGNOFF OPEN haro_hmu (not signed off): 28 passed; open: electrical, goals
 
 ============================= ===================================
 Figure                        R06
