@@ -66,7 +66,12 @@ output_ns = [0.0, 25.0]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
 
-# sustained throughput, 320 Mpixel/s at four lanes
+# sustained throughput, one pixel per lane and cycle at 80 MHz with three lanes
 [[goal]]
 figure = "bench_mpixel_per_s"
-min = 320.0
+min = 240.0
+
+# outline fixed at RTL freeze, 2774.26 x 1732.64 um
+[[goal]]
+figure = "die_area_um2"
+max = 4806800
