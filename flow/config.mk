@@ -43,6 +43,7 @@ export PDN_TCL = $(HMU_ROOT)/flow/pdn.tcl
 # Placement
 export HMU_SCAN_CHAINS_PIX = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HMU_ROOT)/flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = $(HMU_ROOT)/flow/capture_regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(HMU_ROOT)/flow/pins.tcl
 export POST_DETAIL_PLACE_TCL = $(HMU_ROOT)/flow/supplies.tcl
 # Spread the logic over the band between the SRAM rows, where it sits near 20% on average
@@ -51,6 +52,10 @@ export GPL_TIMING_DRIVEN = 1
 # Keep routability-driven placement off. It spent 15 minutes on a congestion estimate near 1.1 here, where global routing found one overflow.
 export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_LAST_GASP = 1
+# Repair slew and capacitance to 80% of each limit before routing
+# Extracted parasitics ran up to 10% over the placement and global-route estimates on long nets, and an SRAM output ended 3% over its limit in R06.
+export CAP_MARGIN = 20
+export SLEW_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = met1
@@ -59,6 +64,9 @@ export MAX_ROUTING_LAYER = met4
 # Clock tree
 export PRE_CTS_TCL = $(HMU_ROOT)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(HMU_ROOT)/flow/cts_repair.tcl
+# Build without dummy loads, since the skew repair delays whole leaves and a dummy load on a leaf net hid its early registers in R06
+# The sink clustering stays by the buffer's capacitance, about ten registers a leaf. A size of 12 within 60 um split the gated trees further and raised the raw spread from 0.61 to 0.83 ns.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 export HMU_SDC_FILE = $(HMU_ROOT)/constraints/haro_hmu.sdc
 # Repair timing in POST_CTS_TCL, once the SDC is read with the tree built
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -1,4 +1,4 @@
-# SRAM clocks and timing repair after the tree
+# Clock tree finishing and timing repair
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,6 +14,24 @@ proc output_net {inst} {
     }
   }
   return NULL
+}
+
+# Split a clock net's loads into buffers and register clock pins
+proc clock_loads {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend buffers $inst
+    } elseif {![[$inst getMaster] isBlock] && [regexp {__(s?e?df|dfbb|dlx)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
 }
 
 # Collect the buffers under a clock net that drive registers
@@ -50,8 +68,66 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# Hang each SRAM clock pin on a buffer of its own beside the nearest leaf buffer of its old net
-# The new buffer copies the leaf, so the SRAM gets the arrival of the registers around it.
+# Find the place just outside an SRAM beside one of its pins
+proc beside_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set offset [expr {6 * $dbu}]
+  set gaps [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+    [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+  switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+    west {set x [expr {[$macro xMin] - $offset}]}
+    east {set x [expr {[$macro xMax] + $offset}]}
+    south {set y [expr {[$macro yMin] - $offset}]}
+    north {set y [expr {[$macro yMax] + $offset}]}
+  }
+  return [list $x $y]
+}
+
+# Move register clock pins from upper clock nets to the nearest leaf below
+# A register there arrives one level early, and its net, which spans the whole branch, broke the clock slew limit in R05.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [clock_loads $net] buffers registers
+  if {[llength $buffers] < 2 || ![llength $registers]} {
+    continue
+  }
+  set leaves {}
+  foreach buffer $buffers {
+    set below [output_net $buffer]
+    if {$below ne "NULL" && [llength [lindex [clock_loads $below] 1]] && ![llength [lindex [clock_loads $below] 0]]} {
+      lappend leaves $buffer
+    }
+  }
+  if {![llength $leaves]} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [output_net $nearest]
+    incr moved
+  }
+}
+utl::info FLW 964 "$moved registers moved from upper clock nets to leaves"
+
+# Hang each SRAM clock pin on a copy of the nearest leaf buffer of its old net
+# The copy gives the SRAM the arrival of the registers around it. Where the nearest leaf is over 300 um away, the copy moves one level up beside the leaf's driver and feeds a buffer at the pin, because a long pin net broke the pin's antenna rule and a buffer at the pin alone put the SRAM 0.3 to 0.6 ns late.
 set index 0
 foreach entry $::hmu_sram_clocks {
   lassign $entry inst_name pin_name net_name
@@ -61,9 +137,7 @@ foreach entry $::hmu_sram_clocks {
   if {$net eq "NULL"} {
     utl::error FLW 960 "$net_name, the clock of $inst_name/$pin_name, is gone after the tree"
   }
-  set pin_box [$pin getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [beside_pin $pin] pin_x pin_y
   set nearest ""
   set best 0
   foreach leaf [leaf_buffers $net] {
@@ -77,17 +151,35 @@ foreach entry $::hmu_sram_clocks {
   if {$nearest eq ""} {
     utl::error FLW 961 "no leaf buffer under $net_name for $inst_name/$pin_name"
   }
+  set source $nearest
+  set upper [[[$nearest findITerm A] getNet] getFirstOutput]
+  set far [expr {$best > 300 * $dbu && $upper ne "NULL" && [is_clock_buffer [$upper getInst]]}]
+  if {$far} {
+    set source [$upper getInst]
+  }
   set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$index"]
   set output [odb::dbNet_create $block "clknet_sram_$index"]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect [[$source findITerm A] getNet]
   [$buffer findITerm X] connect $output
   $pin connect $output
-  lassign [$nearest getLocation] x y
+  lassign [$source getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 962 [format "%s/%s on %s beside %s, %.0f um from the pin" \
-    $inst_name $pin_name [$buffer getName] [$nearest getName] [expr {$best / double($dbu)}]]
+  if {$far} {
+    set pin_buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_pin_$index"]
+    set pin_net [odb::dbNet_create $block "clknet_sram_pin_$index"]
+    $pin_net setSigType CLOCK
+    $pin disconnect
+    [$pin_buffer findITerm A] connect $output
+    [$pin_buffer findITerm X] connect $pin_net
+    $pin connect $pin_net
+    $pin_buffer setLocation $pin_x $pin_y
+    $pin_buffer setPlacementStatus PLACED
+  }
+  utl::info FLW 962 [format "%s/%s on %s beside %s, nearest leaf %.0f um from the pin%s" \
+    $inst_name $pin_name [$buffer getName] [$source getName] [expr {$best / double($dbu)}] \
+    [expr {$far ? ", with a buffer at the pin" : ""}]]
   incr index
 }
 global_connect
@@ -98,8 +190,82 @@ set ::clock_tree_built 1
 source $::env(HMU_SDC_FILE)
 estimate_parasitics -placement
 
+# Buffer each clock port at its pin
+# The port's driver otherwise pulls 0.9 mm of wire to the root buffer in the middle, with a 1.2 ns slew at the slow corner. The tree builder skips a clock net that already has a buffer, so this comes after the tree.
+foreach port {clk_pix clk_reg} {
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 4.0}]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $port] -location [list $x $y] \
+    -buffer_name clkbuf_port_$port -net_name ${port}_root
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Copy the driver of each leaf net whose clock pins are slow, and give the copy the far half of its registers
+# Sign-off holds clock pins to 0.15 ns at the typical corner. The slow corner here runs about 1.5 times the typical and routing adds to the estimate, so 0.18 ns is the bound.
+set copies 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  set source [[$net getFirstOutput] getInst]
+  lassign [clock_loads $net] buffers registers
+  if {![is_clock_buffer $source] || [llength $buffers] || [llength $registers] < 4} {
+    continue
+  }
+  set slow 0
+  foreach iterm $registers {
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+    if {[string is double -strict $slew] && $slew > 0.18} {
+      set slow 1
+      break
+    }
+  }
+  if {!$slow} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load $registers {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set source_position [lindex [$source getLocation] $axis]
+  set sorted {}
+  foreach load $registers {
+    lappend sorted [list [expr {abs([lindex [[$load getInst] getLocation] $axis] - $source_position)}] $load]
+  }
+  set far [lrange [lsort -integer -index 0 $sorted] [expr {[llength $sorted] / 2}] end]
+  set copy [odb::dbInst_create $block [$source getMaster] "clkcopy_$copies"]
+  set copy_net [odb::dbNet_create $block "clknet_copy_$copies"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$source findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach item $far {
+    set load [lindex $item 1]
+    $load disconnect
+    $load connect $copy_net
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr copies
+}
+utl::info FLW 965 "$copies leaf nets split for clock slew"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Delay the leaf buffers whose registers the tree clocks earliest
-# The tree builder balances each gated tree's mean arrival, and at the slow corner the earliest leaves ran 0.72 ns ahead of the latest. A small buffer ahead of each early leaf, in up to two rounds, brings the spread under the 0.6 ns target.
+# The tree builder balances each gated tree's mean arrival, so the earliest leaves run well ahead of the latest. A small buffer ahead of each early leaf, in up to four rounds, brings the spread near 0.3 ns, which leaves routing some 0.2 ns before the 0.6 ns target.
 proc leaf_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock clk_pix -clock_pins] {
@@ -120,16 +286,18 @@ proc leaf_arrivals {} {
   return $arrivals
 }
 
-set skew_target 0.5
+set skew_target 0.3
 set delayed 0
 unset_timing_derate
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set arrivals [leaf_arrivals]
   set latest [dict get $arrivals ""]
   dict unset arrivals ""
+  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set count 0
   dict for {leaf arrival} $arrivals {
     set inst [sta::sta_to_db_inst [get_cells $leaf]]
-    if {$arrival >= $latest - $skew_target || ![is_clock_buffer $inst]} {
+    if {$arrival >= $latest - $skew_target || ![is_clock_buffer $inst] || [llength [lindex [clock_loads [output_net $inst]] 0]]} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -137,8 +305,13 @@ for {set round 0} {$round < 2} {incr round} {
       -load_pins [get_pins $leaf/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clkdelay_$delayed -net_name clknet_delay_$delayed
     incr delayed
+    incr count
   }
-  utl::info FLW 963 [format "Round %d: %d early leaf buffers delayed in all, latest arrival %.3f ns" $round $delayed $latest]
+  utl::info FLW 963 [format "Round %d: leaf spread %.3f ns, %d early leaf buffers delayed, latest arrival %.3f ns" \
+    $round [expr {$latest - $earliest}] $count $latest]
+  if {!$count} {
+    break
+  }
   global_connect
   detailed_placement
   estimate_parasitics -placement

@@ -1,7 +1,8 @@
 # Timing ECO on the routed database
 
-# Run as: HMU_ECO_STEP=check|repair HMU_ECO_IN=6_final.odb HMU_ECO_OUT=DIR HMU_BUILD=... openroad -exit -threads 8 flow/eco.tcl
-# Extraction drops the router's patches and leaves wires that detailed_route refuses, so the check extracts in a session of its own and the repair reads its SPEF.
+# Run as: HMU_ECO_STEP=extract|check|repair HMU_ECO_IN=6_final.odb HMU_ECO_OUT=DIR HMU_BUILD=... openroad -exit -threads 8 flow/eco.tcl
+# Extraction drops the router's patches and leaves wires that detailed_route refuses, so it runs in a session of its own.
+# The check and the repair then read its SPEF in sessions of their own, because a session that has extracted keeps the last corner's parasitics for every corner. The slow corner then read nominal wire capacitance, and an SRAM output 3% over its limit passed.
 set step $::env(HMU_ECO_STEP)
 set platform $::env(HMU_BUILD)/platform
 set out $::env(HMU_ECO_OUT)
@@ -53,37 +54,19 @@ proc read_mode {mode} {
   source $::env(HMU_SDC_FILE)
 }
 
-# Collect the earliest clk_pix arrival under each driver of register clock pins, and the latest of all under ""
-proc leaf_arrivals {} {
-  set arrivals {}
-  foreach pin [all_registers -clock clk_pix -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival] || $arrival < 0} {
-      continue
-    }
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-    if {![llength $driver]} {
-      continue
-    }
-    set leaf [get_full_name [get_cells -of_objects $driver]]
-    if {![dict exists $arrivals $leaf] || $arrival < [dict get $arrivals $leaf]} {
-      dict set arrivals $leaf $arrival
-    }
-    dict set arrivals "" [expr {[dict exists $arrivals ""] ? max([dict get $arrivals ""], $arrival) : $arrival}]
-  }
-  return $arrivals
-}
-
 # Measure the clk_pix spread at the slow corner without derates, as the project's skew check does
 proc clock_skew {} {
   read_mode func
   unset_timing_derate
-  set arrivals [leaf_arrivals]
-  set latest [dict get $arrivals ""]
-  dict unset arrivals ""
-  set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
+  set arrivals {}
+  foreach pin [all_registers -clock clk_pix -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && $arrival >= 0} {
+      lappend arrivals $arrival
+    }
+  }
   read_mode func
-  return [expr {$latest - $earliest}]
+  return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
 # Find a pin from its timing name
@@ -135,6 +118,7 @@ proc clock_slew_violators {} {
 }
 
 # Count what sign-off would fail: setup and electrical limits in func, hold in merged, which holds the shift paths too
+# Only hold, electrical and antenna misses are repaired here. Setup, clock slew and skew are reported, since the tree and timing repair before routing own them.
 proc violations {} {
   read_mode func
   set setup [sta::worst_slack -corner slow -max]
@@ -143,43 +127,29 @@ proc violations {} {
   read_mode merged
   set hold [sta::worst_slack -corner fast -min]
   set antennas [check_antennas -report_file $::env(HMU_ECO_OUT)/eco_antennas.log]
-  set named [llength [port_named_cells]]
   set skew [clock_skew]
-  puts [format "eco: setup WNS %.3f ns, hold worst %.3f ns, %d slew or capacitance, %d clock slew, %d antenna violations, %d cells named as ports, clk_pix skew %.3f ns" \
-    $setup $hold [llength $electrical] $clock_slews $antennas $named $skew]
+  puts [format "eco: setup WNS %.3f ns, hold worst %.3f ns, %d slew or capacitance, %d clock slew, %d antenna violations, clk_pix skew %.3f ns" \
+    $setup $hold [llength $electrical] $clock_slews $antennas $skew]
   foreach entry $electrical {
     puts "eco: over the limit [join $entry { }]"
   }
-  return [expr {$setup < 0 || $hold < 0 || [llength $electrical] > 0 || $clock_slews > 0 || $antennas > 0 || $named > 0 || $skew > 0.55}]
+  return [expr {$hold < 0 || [llength $electrical] > 0 || $antennas > 0}]
 }
 
-# Find cells that carry a port's name
-# A SPEF node such as hgt_out_quality[2]:10 then reads as a pin of the flip-flop of that name, and the port nets lose their parasitics.
-proc port_named_cells {} {
-  set block [ord::get_db_block]
-  set cells {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
-      set inst [$block findInst $candidate]
-      if {$inst ne "NULL"} {
-        lappend cells $inst
-        break
-      }
-    }
-  }
-  return $cells
-}
-
-# Check: write the database unchanged, extract both corners and count the violations
-if {$step eq "check"} {
+# Extract: write the database unchanged and extract each corner
+if {$step eq "extract"} {
   if {$input ne "$out/6_1_fill.odb"} {
     write_db $out/6_1_fill.odb
   }
   read_mode func
   write_sdc -no_timestamp $out/6_1_fill.sdc
   extract_corners
-  read_corners
+  exit 0
+}
+
+# Check: count the violations on the extracted parasitics
+read_corners
+if {$step eq "check"} {
   set needed [violations]
   set flag [open $out/eco_needed.txt w]
   puts $flag $needed
@@ -196,7 +166,6 @@ if {!$needed} {
   puts "eco: nothing to repair"
   exit 0
 }
-read_corners
 violations
 
 # Record each signal net's pins and their places
@@ -243,56 +212,6 @@ proc beside_pin {iterm} {
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-proc is_clock_buffer {inst} {
-  return [regexp {__clkbuf_|__clkdlybuf4s|__buf_} [[$inst getMaster] getName]]
-}
-
-proc is_register {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {![regexp {dlclkp} $master] && [regexp {__(s?e?df|dfbb|dlx)} $master]}]
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-# Split a clock net's loads into buffers and register clock pins
-proc clock_loads {net} {
-  set buffers {}
-  set registers {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[is_clock_buffer $inst]} {
-      lappend buffers $inst
-    } elseif {[is_register $inst]} {
-      lappend registers $iterm
-    }
-  }
-  return [list $buffers $registers]
-}
-
-# Take a buffer out of a net, moving its loads to its input net
-proc bypass_buffer {inst} {
-  set input [[$inst findITerm A] getNet]
-  set output [output_net $inst]
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $inst} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-
 # Take out fill and open an incremental route
 # Keep the probe and low-power cells out, as the flow does. The probe buffers' outputs lie on met5, above the routing layers.
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
@@ -307,220 +226,6 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -start_incremental
-
-set clock_edits 0
-
-# Take out the delay buffers in front of clock buffers that drive other clock buffers
-# The tree step delayed them for a register that sat one level up, and so delayed every leaf below.
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkdelay|eco_delay)_} [$inst getName]]} {
-    continue
-  }
-  set upper 0
-  foreach load [lindex [clock_loads [output_net $inst]] 0] {
-    if {[llength [lindex [clock_loads [output_net $load]] 0]] >= 2} {
-      set upper 1
-    }
-  }
-  if {$upper} {
-    puts "eco: [$inst getName] taken out in front of an upper clock buffer"
-    bypass_buffer $inst
-    incr clock_edits
-  }
-}
-
-# Move register clock pins from upper clock nets to the nearest leaf below
-# A register there arrives one level early and its long net breaks the clock slew limit.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  lassign [clock_loads $net] buffers registers
-  if {[llength $buffers] < 2 || ![llength $registers]} {
-    continue
-  }
-  set leaves {}
-  foreach buffer $buffers {
-    set below [output_net $buffer]
-    if {$below ne "NULL" && [llength [lindex [clock_loads $below] 1]] && ![llength [lindex [clock_loads $below] 0]]} {
-      lappend leaves $buffer
-    }
-  }
-  if {![llength $leaves]} {
-    continue
-  }
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    set nearest ""
-    foreach leaf $leaves {
-      lassign [$leaf getLocation] leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$nearest eq "" || $distance < $best} {
-        set nearest $leaf
-        set best $distance
-      }
-    }
-    $iterm disconnect
-    $iterm connect [output_net $nearest]
-    puts "eco: [[$iterm getInst] getName] moved from [$net getName] to [[output_net $nearest] getName]"
-    incr clock_edits
-  }
-}
-
-# Keep each SRAM clock buffer beside the leaf nearest its SRAM, and drive a long pin net from a second buffer at the pin
-# One buffer drove up to 800 um of wire into the SRAM's large clock pin, which broke the pin's antenna rule. Moved to the pin instead, three such buffers loaded their shared upper net with 2 mm of wire and made its leaves the latest of the tree.
-set pin_buffers 0
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_sram_[0-9]+$} [$inst getName]]} {
-    continue
-  }
-  set sram_pin NULL
-  foreach iterm [[output_net $inst] getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set sram_pin $iterm
-    }
-  }
-  if {$sram_pin eq "NULL"} {
-    continue
-  }
-  lassign [beside_pin $sram_pin] pin_x pin_y
-  set nearest ""
-  foreach sibling [lindex [clock_loads [[$inst findITerm A] getNet]] 0] {
-    if {[string match clkbuf_sram_* [$sibling getName]]} {
-      continue
-    }
-    lassign [$sibling getLocation] x y
-    set distance [expr {abs($x / double($dbu) - $pin_x) + abs($y / double($dbu) - $pin_y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $sibling
-      set best $distance
-    }
-  }
-  if {$nearest eq ""} {
-    continue
-  }
-  lassign [$nearest getLocation] x y
-  lassign [$inst getLocation] old_x old_y
-  if {abs($x - $old_x) + abs($y - $old_y) > 20 * $dbu} {
-    $inst setLocation $x $y
-    puts [format "eco: %s moved back beside %s, %.0f um from its pin" [$inst getName] [$nearest getName] $best]
-    incr clock_edits
-  }
-  if {$best <= 300} {
-    continue
-  }
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [[output_net $inst] getName]] \
-    -load_pins [get_pins [[$sram_pin getInst] getName]/[[$sram_pin getMTerm] getName]] -location [list $pin_x $pin_y] \
-    -buffer_name clkbuf_sram_pin_$pin_buffers -net_name clknet_sram_pin_$pin_buffers
-  puts [format "eco: %s/%s driven from a buffer at the pin, %.0f um from %s" \
-    [[$sram_pin getInst] getName] [[$sram_pin getMTerm] getName] $best [$inst getName]]
-  incr pin_buffers
-  incr clock_edits
-
-  # Take the SRAM's branch one level up the tree, beside the buffer that drives its leaf
-  # The buffer at the pin adds a level, which put the SRAM 0.3 to 0.6 ns after the registers of its leaf.
-  set upper [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$upper eq "NULL" || ![is_clock_buffer [$upper getInst]]} {
-    continue
-  }
-  set upper_inst [$upper getInst]
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect [[$upper_inst findITerm A] getNet]
-  lassign [$upper_inst getLocation] x y
-  $inst setLocation $x $y
-  puts "eco: [$inst getName] moved up beside [$upper_inst getName]"
-}
-
-# Copy the driver of each clock net over the typical-corner clock slew limit, and give the copy the far half of its registers
-# The copy shares the driver's input, so the registers keep their level in the tree.
-set copies 0
-set split_nets {}
-foreach entry [clock_slew_violators] {
-  set pin [lindex $entry 0]
-  set iterm [find_iterm $pin]
-  if {$iterm eq "NULL"} {
-    continue
-  }
-  set net [$iterm getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getName] in $split_nets} {
-    continue
-  }
-  set source [$driver getInst]
-  lassign [clock_loads $net] buffers registers
-  if {![is_clock_buffer $source] || [llength $buffers] || [llength $registers] < 4 || [[[$iterm getInst] getMaster] isBlock]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach load $registers {
-    lassign [[$load getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  lassign [$source getLocation] source_x source_y
-  set source_position [expr {$axis ? $source_y : $source_x}]
-  set sorted {}
-  foreach load $registers {
-    set position [lindex [[$load getInst] getLocation] $axis]
-    lappend sorted [list [expr {abs($position - $source_position)}] $load]
-  }
-  set sorted [lsort -integer -index 0 $sorted]
-  set far [lrange $sorted [expr {[llength $sorted] / 2}] end]
-  set copy [odb::dbInst_create $block [$source getMaster] "clkcopy_$copies"]
-  set copy_net [odb::dbNet_create $block "clknet_copy_$copies"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$source findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  lappend split_nets [$net getName] [$copy_net getName]
-  set sum_x 0
-  set sum_y 0
-  foreach item $far {
-    set load [lindex $item 1]
-    $load disconnect
-    $load connect $copy_net
-    lassign [[$load getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
-  puts "eco: [$net getName] split, [llength $far] of [llength $registers] registers on [$copy getName]"
-  incr copies
-  incr clock_edits
-}
-
-# Delay the leaf buffers that the routed tree clocks earliest, in a round that left the tree's structure alone
-# Arrivals from the extracted tree are only good for a tree that is unchanged since extraction.
-if {!$clock_edits} {
-  read_mode func
-  unset_timing_derate
-  set arrivals [leaf_arrivals]
-  set latest [dict get $arrivals ""]
-  dict unset arrivals ""
-  set delayed 0
-  dict for {leaf arrival} $arrivals {
-    set inst [sta::sta_to_db_inst [get_cells $leaf]]
-    if {$arrival >= $latest - 0.5 || ![regexp {__clkbuf_} [[$inst getMaster] getName]] || [llength [lindex [clock_loads [output_net $inst]] 0]]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    set cell [expr {$arrival < $latest - 0.65 ? "sky130_fd_sc_hd__clkbuf_2" : "sky130_fd_sc_hd__clkbuf_1"}]
-    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $leaf/A]] \
-      -load_pins [get_pins $leaf/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name eco_delay_$delayed -net_name eco_delay_net_$delayed
-    incr delayed
-  }
-  puts [format "eco: %d early leaf buffers delayed, latest arrival %.3f ns" $delayed $latest]
-}
-
-# Rename the flip-flops that carry a port's name
-foreach inst [port_named_cells] {
-  set name [$inst getName]
-  $inst rename "${name}_q"
-  puts "eco: $name renamed ${name}_q"
-}
 
 # Buffer each signal net over a slew or capacitance limit at its driver
 # The extracted parasitics name these nets; the placement estimates that the repair commands use saw none of them.
@@ -585,7 +290,7 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq $master && ![regexp {^(clkbuf_sram_|clkcopy_)} $name]} {
+    if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq $master} {
       $inst setPlacementStatus LOCKED
       lappend unchanged $inst
     }

@@ -27,7 +27,7 @@ FLOW_SDC_INPUTS = $(FLOW_STAMPS)/synth.key constraints/haro_hmu.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/sdc.key flow/floorplan.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_FLOORPLAN_SECTIONS = Floorplan|Routing
-FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.key flow/scan_stitch.tcl flow/pins.tcl flow/supplies.tcl
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.key flow/scan_stitch.tcl flow/capture_regions.tcl flow/pins.tcl flow/supplies.tcl
 FLOW_PLACE_SECTIONS = Placement
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.key flow/cts_prepare.tcl flow/cts_repair.tcl
 FLOW_CTS_SECTIONS = Clock tree
@@ -160,17 +160,19 @@ $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
 	touch $@
 
 # Repair what the routed database still misses, as a variant of its own, then report and stream it again
-# Each round checks the last round's result, and the sixth check only reports.
+# Each round extracts and checks the last round's result, and the fourth check only reports.
 # With nothing to repair the script writes the database unchanged, so the ECO results always hold the final block.
 FLOW_ECO_RESULTS = $(FLOW_WORK)/results/sky130hd/haro_hmu/eco
+FLOW_ECO_ROUNDS = 4
 
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
 	rm -rf $(FLOW_ECO_RESULTS)
-	for round in 1 2 3 4 5 6; do \
-	  for step in check repair; do \
+	for round in $$(seq $(FLOW_ECO_ROUNDS)); do \
+	  for step in extract check repair; do \
+	    echo "eco: round $$round, $$step"; \
 	    HMU_ECO_STEP=$$step HMU_ECO_IN=$(FLOW_RESULTS)/6_final.odb HMU_ECO_OUT=$(FLOW_ECO_RESULTS) HMU_BUILD=$(FLOW_WORK) \
 	      HMU_SDC_FILE=$(FLOW_ROOT)/constraints/haro_hmu.sdc $(FLOW_OPENROAD) flow/eco.tcl || exit 1; \
-	    if [ "$$(cat $(FLOW_ECO_RESULTS)/eco_needed.txt)" = 0 ] || [ $$round = 6 ]; then break 2; fi; \
+	    if [ $$step = check ] && { [ "$$(cat $(FLOW_ECO_RESULTS)/eco_needed.txt)" = 0 ] || [ $$round = $(FLOW_ECO_ROUNDS) ]; }; then break 2; fi; \
 	  done; \
 	done
 	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc

@@ -44,6 +44,25 @@ yosys rename -wire -move-to-cell -suffix _q t:\$_*DFF*
 setattr -unset keep w:*
 opt_clean -purge
 
+# Rename the flip-flops that carry a port's name
+# A SPEF node such as hgt_out_quality[2]:10 would otherwise read as a pin of the flip-flop of that name, and the port net would lose its parasitics.
+yosys cd $::env(DESIGN_NAME)
+set ports {}
+foreach path [split [string trim [tee -q -s result.string select -list x:*]] "\n"] {
+  lappend ports [string range $path [expr {[string first "/" $path] + 1}] end]
+}
+set renamed 0
+foreach path [split [string trim [tee -q -s result.string select -list c:*]] "\n"] {
+  set name [string range $path [expr {[string first "/" $path] + 1}] end]
+  regsub {\[[0-9]+\]$} $name {} base
+  if {$base in $ports} {
+    yosys rename $name ${name}_q
+    incr renamed
+  }
+}
+yosys cd
+puts "Flip-flops renamed off port names: $renamed"
+
 # Map flip-flops without scan or enable flops, which scan replacement adds later
 set flop_dont_use {}
 foreach pattern {sdf* sedf* edf*} {
