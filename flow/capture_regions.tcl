@@ -94,9 +94,8 @@ dict for {macro flops} $members {
   set region [odb::dbRegion_create $block capture_$index]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[dict get $strips $macro]
-  set group [odb::dbGroup_create $region capture_$index]
   foreach name $flops {
-    $group addInst [$block findInst $name]
+    $region addInst [$block findInst $name]
   }
   lassign [dict get $strips $macro] x0 y0 x1 y1
   utl::info FLW 945 [format "%d capture flip-flops of %s in capture_%d (%.0f-%.0f, %.0f-%.0f um)" \
