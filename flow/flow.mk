@@ -55,7 +55,7 @@ define flow_key
 	fi
 endef
 
-.PHONY: synth floorplan place cts grt route final eco views signoff check-flow flow-report flow-congestion flow-picture flow-picture-routed flow-clean flow-FORCE
+.PHONY: synth floorplan place cts grt route final eco views signoff path-classes check-flow flow-report flow-congestion flow-picture flow-picture-routed flow-clean flow-FORCE
 
 synth: $(FLOW_STAMPS)/sdc.done
 floorplan: $(FLOW_STAMPS)/floorplan.done
@@ -211,6 +211,23 @@ signoff: views
 	HMU_PLACED_ODB=$(FLOW_ECO_RESULTS)/6_final.odb HMU_SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 	  openroad -exit -no_init -no_splash scripts/check_placed.tcl || status=1; \
 	test $$status = 0 && test "$$(cat $(FLOW_WORK)/signoff_status.txt)" = 0
+
+# Worst path of each path class on the final block, setup at the slow corner and hold at the fast one
+# Sign-off's parasitics are read where they are newer than the database, and each session extracts its own otherwise.
+PATH_CLASSES_ODB ?= $(FLOW_ECO_RESULTS)/6_final.odb
+PATH_CLASSES_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+PATH_CLASSES_DIR = $(FLOW_WORK)/path_classes
+
+path-classes:
+	rm -rf $(PATH_CLASSES_DIR)
+	status=0; \
+	for corner in slow fast; do \
+	  HMU_PATH_CORNER=$$corner HMU_PATH_ODB=$(PATH_CLASSES_ODB) HMU_PATH_SPEF_DIR=$(PATH_CLASSES_SPEF_DIR) \
+	    HMU_PATH_OUT=$(PATH_CLASSES_DIR) HMU_BUILD=$(FLOW_WORK) HMU_SDC_FILE=$(FLOW_ROOT)/constraints/haro_hmu.sdc \
+	    openroad -exit -no_init -no_splash -threads 4 flow/path_classes.tcl || status=1; \
+	done; \
+	cat $(PATH_CLASSES_DIR)/path_classes.txt || status=1; \
+	exit $$status
 
 # Checks and reports on the placed database
 FLOW_PLACED = $(FLOW_RESULTS)/3_place.odb

@@ -39,6 +39,8 @@ SELFTEST_SYNTH_NETLIST ?= $(CHECKS_BUILD)/results/sky130hd/haro_hmu/base/1_2_yos
 SELFTEST_SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SELFTEST_SCAN_FLOP ?= g_front[2].u_front.u_slope_x.divisor[5][7]
 SELFTEST_SKEW_SINK ?= u_prev_height.u_macro
+SELFTEST_PATH_ODB ?= $(CHECKS_BUILD)/results/sky130hd/haro_hmu/eco/6_final.odb
+SELFTEST_PATH_SPEF_DIR ?= build/signoff/haro_hmu/parasitics
 EXPECT_FAILURE = scripts/expect_failure.sh $(SELFTEST_WORK)
 
 # Keep the workload activity of the idle-power check, and rebuild it only for a newer netlist
@@ -71,9 +73,15 @@ selftest: $(IDLE_POWER_WORK)/load.vcd
 	  openroad -exit -no_init -threads 3 tests/cases/move_macro.tcl && \
 	  HMU_PLACED_ODB=$(SELFTEST_WORK)/moved_macro.odb HMU_SYNTH_NETLIST=$(SELFTEST_SYNTH_NETLIST) \
 	  openroad -exit -no_init -threads 3 scripts/check_placed.tcl"
+	$(EXPECT_FAILURE) path-classes '^PATH CLASSES FAIL: no hold path at the fast corner in integrator loop$$' \
+	  "sed -e 's/loop_height/loop_renamed/g' flow/path_classes.tcl > $(SELFTEST_WORK)/path_classes_renamed.tcl && \
+	  grep -q loop_renamed $(SELFTEST_WORK)/path_classes_renamed.tcl && \
+	  HMU_PATH_CORNER=fast HMU_PATH_ODB=$(SELFTEST_PATH_ODB) HMU_PATH_SPEF_DIR=$(SELFTEST_PATH_SPEF_DIR) \
+	  HMU_PATH_OUT=$(SELFTEST_WORK)/path_classes HMU_BUILD=$(CHECKS_BUILD) HMU_SDC_FILE=constraints/haro_hmu.sdc \
+	  openroad -exit -no_init -no_splash -threads 4 $(SELFTEST_WORK)/path_classes_renamed.tcl"
 	@missed=$$(grep -c ' missed ' $(SELFTEST_WORK)/verdicts.txt); \
 	run=$$(wc -l < $(SELFTEST_WORK)/verdicts.txt); \
-	if [ "$$missed" -eq 0 ] && [ "$$run" -eq 6 ]; then \
+	if [ "$$missed" -eq 0 ] && [ "$$run" -eq 7 ]; then \
 	  echo "SELFTEST PASS: $$run checks failed on their bad inputs"; \
 	else \
 	  echo "SELFTEST FAIL: $$missed of $$run checks did not fail as expected"; exit 1; \
