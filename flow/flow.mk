@@ -27,7 +27,7 @@ FLOW_SDC_INPUTS = $(FLOW_STAMPS)/synth.key constraints/haro_hmu.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/sdc.key flow/floorplan.tcl flow/scan_replace.tcl \
   flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl
 FLOW_FLOORPLAN_SECTIONS = Floorplan|Routing
-FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.key flow/scan_stitch.tcl flow/capture_regions.tcl flow/pins.tcl flow/supplies.tcl
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.key flow/scan_stitch.tcl flow/capture_place.tcl flow/pins.tcl flow/supplies.tcl
 FLOW_PLACE_SECTIONS = Placement
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.key flow/cts_prepare.tcl flow/cts_repair.tcl
 FLOW_CTS_SECTIONS = Clock tree
@@ -181,16 +181,24 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
 	tclsh scripts/cell_list.tcl check $(FLOW_ECO_RESULTS)/6_final.v
 	touch $@
 
-# Hand-off views of the final block
-VIEWS_DIR = $(abspath build/views)
-$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/eco.done flow/views.tcl
+# Hand-off views of the final block, each checked as it is written
+# Each corner gets a session of its own, and the mode constraints read the slow corner's extraction, so the steps run in this order.
+VIEWS_DIR ?= $(abspath build/views)
+VIEWS_STEPS = layout slow typ fast func shift
+VIEWS_ENV = HMU_VIEW_ODB=$(FLOW_ECO_RESULTS)/6_final.odb HMU_VIEW_DIR=$(VIEWS_DIR) HMU_BUILD=$(FLOW_WORK) \
+  HMU_SDC_FILE=$(FLOW_ROOT)/constraints/haro_hmu.sdc
+
+$(FLOW_STAMPS)/views.done: $(FLOW_STAMPS)/eco.done flow/views.tcl flow/pin_list.tcl flow/views_compare.tcl scripts/check_views.tcl
 	rm -rf $(VIEWS_DIR)
-	for corner in slow fast; do \
-	  HMU_VIEW_CORNER=$$corner HMU_VIEW_ODB=$(FLOW_ECO_RESULTS)/6_final.odb HMU_VIEW_DIR=$(VIEWS_DIR) \
-	    HMU_BUILD=$(FLOW_WORK) $(FLOW_OPENROAD) flow/views.tcl || exit 1; \
+	mkdir -p $(VIEWS_DIR)
+	for step in $(VIEWS_STEPS); do \
+	  echo "views: $$step"; \
+	  HMU_VIEW_STEP=$$step $(VIEWS_ENV) $(FLOW_OPENROAD) flow/views.tcl || exit 1; \
 	done
-	cp $(FLOW_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/haro_hmu.v
 	cp $(FLOW_ECO_RESULTS)/6_final.gds $(VIEWS_DIR)/haro_hmu.gds
+	tclsh scripts/check_views.tcl $(VIEWS_DIR)/haro_hmu.v gds $(VIEWS_DIR)/haro_hmu.gds
+	$(VIEWS_ENV) $(FLOW_OPENROAD) flow/views_compare.tcl
+	cp $(VIEWS_DIR)/pin_list.rst doc/pin_list.rst
 	touch $@
 
 # Full sign-off of the final block, then the project's own checks on it and on their bad inputs
@@ -200,14 +208,18 @@ FLOW_FINAL_CHECKS = XCHECK_NETLIST=$(FLOW_ECO_RESULTS)/6_final.v SCAN_SHIFT_DB=$
   CLOCK_SKEW_DB=$(FLOW_ECO_RESULTS)/6_final.odb CLOCK_SKEW_SPEF=$(FLOW_ECO_RESULTS)/6_final.spef \
   IDLE_POWER_NETLIST=$(FLOW_ECO_RESULTS)/6_final.v IDLE_POWER_SPEF=$(FLOW_ECO_RESULTS)/6_final.spef
 
+# Netlists of the stages between synthesis and the final block, written by the flow from each stage's database
+FLOW_STAGE_NETLISTS = 2_floorplan.odb.v 3_place.odb.v 4_cts.odb.v 5_1_grt.odb.v 5_route.odb.v
+
 signoff: views
 	signoff run signoff/haro_hmu.toml --out $(SIGNOFF_OUT) -j 8 --record; echo $$? > $(FLOW_WORK)/signoff_status.txt
 	status=0; \
 	$(MAKE) -k --no-print-directory $(FLOW_FINAL_CHECKS) checks || status=1; \
 	$(MAKE) --no-print-directory $(FLOW_FINAL_CHECKS) selftest || status=1; \
-	for netlist in $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/6_final.v $(FLOW_ECO_RESULTS)/6_final.v $(VIEWS_DIR)/haro_hmu.v; do \
-	  tclsh scripts/cell_list.tcl check $$netlist || status=1; \
-	done; \
+	$(FLOW_ORFS) $(FLOW_STAGE_NETLISTS) || status=1; \
+	tclsh scripts/cell_list.tcl report $(VIEWS_DIR)/cell_list.txt $(FLOW_RESULTS)/1_2_yosys.v \
+	  $(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGE_NETLISTS)) $(FLOW_RESULTS)/6_final.v $(FLOW_ECO_RESULTS)/6_final.v \
+	  $(VIEWS_DIR)/haro_hmu.v $(VIEWS_DIR)/haro_hmu_pg.v || status=1; \
 	HMU_PLACED_ODB=$(FLOW_ECO_RESULTS)/6_final.odb HMU_SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 	  openroad -exit -no_init -no_splash scripts/check_placed.tcl || status=1; \
 	test $$status = 0 && test "$$(cat $(FLOW_WORK)/signoff_status.txt)" = 0
