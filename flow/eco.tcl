@@ -2,7 +2,7 @@
 
 # Run as: HMU_ECO_STEP=extract|check|repair HMU_ECO_IN=6_final.odb HMU_ECO_OUT=DIR HMU_BUILD=... openroad -exit -threads 8 flow/eco.tcl
 # Extraction drops the router's patches and leaves wires that detailed_route refuses, so it runs in a session of its own.
-# The check and the repair then read its SPEF in sessions of their own, because a session that has extracted keeps the last corner's parasitics for every corner. The slow corner then read nominal wire capacitance, and an SRAM output 3% over its limit passed.
+# The check and the repair then read its SPEF in sessions of their own, so that both count the same parasitics.
 set step $::env(HMU_ECO_STEP)
 set platform $::env(HMU_BUILD)/platform
 set out $::env(HMU_ECO_OUT)
@@ -103,6 +103,51 @@ proc limit_violators {corner args} {
   return $found
 }
 
+# List SRAM output pins over 95% of their capacitance limit at the slow corner
+# report_check_types -violators leaves out these pins, whose limit Liberty gives on the bus, although its worst-pin report shows them over. R06 passed the ECO with an output 3% over its limit for that reason.
+proc sram_output_violators {} {
+  set limits {}
+  foreach file [glob $::env(HMU_BUILD)/views/*.lib] {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    regexp {\n\s*cell\s*\(\s*"?(\w+)"?\s*\)} $text -> cell
+    foreach {-> bus limit} [regexp -all -inline {bus\((\w+)\)\s*\{[^{}]*?direction\s*:\s*output\s*;[^{}]*?max_capacitance\s*:\s*([0-9.]+)} $text] {
+      dict set limits $cell $bus $limit
+    }
+  }
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set pin [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || ![$iterm isOutputSignal] || ![regexp {^(\w+)\[} $pin -> bus] || ![dict exists $limits $master $bus]} {
+        continue
+      }
+      set report [file join $::env(HMU_ECO_OUT) eco_net.txt]
+      report_net -corner slow -digits 5 [$net getName] > $report
+      set stream [open $report]
+      set text [read $stream]
+      close $stream
+      if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+        error "no capacitance reported for [$net getName]"
+      }
+      if {$high eq ""} {
+        set high $low
+      }
+      set limit [dict get $limits $master $bus]
+      if {$high > 0.95 * $limit} {
+        lappend found [list [$inst getName]/$pin capacitance $high [expr {0.95 * $limit}]]
+      }
+    }
+  }
+  return $found
+}
+
 # List register clock pins over the clock slew limit at the typical corner
 # Sign-off holds clock pins to 0.15 ns at the typical corner only. Pin slews here are the slow corner's, which run about 1.5 times the typical, so 0.21 ns stands for 0.14.
 proc clock_slew_violators {} {
@@ -122,7 +167,7 @@ proc clock_slew_violators {} {
 proc violations {} {
   read_mode func
   set setup [sta::worst_slack -corner slow -max]
-  set electrical [concat [limit_violators slow -max_slew -max_capacitance] [limit_violators typ -max_capacitance]]
+  set electrical [concat [limit_violators slow -max_slew -max_capacitance] [limit_violators typ -max_capacitance] [sram_output_violators]]
   set clock_slews [llength [clock_slew_violators]]
   read_mode merged
   set hold [sta::worst_slack -corner fast -min]
@@ -231,7 +276,7 @@ global_route -start_incremental
 # The extracted parasitics name these nets; the placement estimates that the repair commands use saw none of them.
 read_mode func
 set over {}
-foreach entry [concat [limit_violators slow -max_slew -max_capacitance] [limit_violators typ -max_capacitance]] {
+foreach entry [concat [limit_violators slow -max_slew -max_capacitance] [limit_violators typ -max_capacitance] [sram_output_violators]] {
   set iterm [find_iterm [lindex $entry 0]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
