@@ -44,10 +44,12 @@ if [ "$lanes" != "$current" ]; then
 fi
 
 # Collect the sources
-if [ ! -f rtl/haro_hmu.sv ] || [ ! -f tb/haro_hmu_tb.sv ]; then
-  echo "error: rtl/haro_hmu.sv or tb/haro_hmu_tb.sv is missing"
-  exit 1
-fi
+for file in rtl/haro_hmu.sv tb/haro_hmu_tb.sv tb/haro_hmu_gate_probe.sv; do
+  if [ ! -f "$file" ]; then
+    echo "error: $file is missing"
+    exit 1
+  fi
+done
 sources=("$package")
 for file in rtl/*.sv; do
   [ "$file" = rtl/hmu_pkg.sv ] || sources+=("$file")
@@ -62,12 +64,14 @@ for model in "${models[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
 done
 
 # Build
+# Only this regression binds the probe on the back halves' gated clocks, and +gate_check below
+# makes every run check them, because the sign-off bench must not reach inside the design.
 echo "building the testbench with LANES = $lanes in $work"
 if ! verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL -DUNIT_DELAY=#0 --timescale 1ns/1ps \
     --top-module haro_hmu_tb -Mdir "$work/obj" -o haro_hmu_tb \
     "${sources[@]}" "${models[@]}" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
-    tb/haro_hmu_tb.sv > "$work/build.log" 2>&1; then
+    tb/haro_hmu_tb.sv tb/haro_hmu_gate_probe.sv > "$work/build.log" 2>&1; then
   tail -n 30 "$work/build.log"
   echo "error: build failed, see $work/build.log"
   exit 1
@@ -82,7 +86,7 @@ for plusargs in "${runs[@]}"; do
   log="$work/logs/$name.log"
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 300 "$work/obj/haro_hmu_tb" $plusargs "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 300 "$work/obj/haro_hmu_tb" $plusargs +gate_check "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -n 1)

@@ -2,6 +2,15 @@
 
 `timescale 1ns / 1ps
 
+// Back-half gate edges
+// Only the project's regression binds the probe that fills these, with +gate_check, because the
+// sign-off bench must not reach inside the design.
+package haro_hmu_tb_gates;
+  bit watch = 1'b0;
+  int found [hmu_pkg::LANES] = '{default: 0};
+  int edges [hmu_pkg::LANES] = '{default: 0};
+endpackage
+
 module haro_hmu_tb;
 
   localparam int L = hmu_pkg::LANES;
@@ -149,6 +158,11 @@ module haro_hmu_tb;
   int next_frame_id = 0;
   int table_choice [int];
 
+  // gate check between frames
+  bit gate_check = 1'b0;
+  longint gate_window_cycle = 0;
+  int gate_windows = 0;
+
   // reset windows
   realtime hold_free_until = 0.0;
   realtime pix_window_start = -1.0;
@@ -184,6 +198,7 @@ module haro_hmu_tb;
   bit reg_aborted = 1'b0;
   realtime reg_ack_time = 0.0;
   int reg_cycles = 0;
+  bit reg_launch_now = 1'b0;
 
   // frame jobs
   int job_count = 0;
@@ -219,6 +234,7 @@ module haro_hmu_tb;
   longint sof_offer_cycle = 0;
   int inside_gap_index = 0;
   realtime source_time = -1.0;
+  bit early_sof_sent = 1'b0;
 
   // Random numbers
 
@@ -482,6 +498,9 @@ module haro_hmu_tb;
     end
     if (expect_eof) begin
       frames_done++;
+      if (gate_check && queued_pixels() == 0 && !discard_extra && pix_in_valid !== 1'b1) begin
+        open_gate_window();
+      end
     end
 
     // check the lane skew
@@ -494,9 +513,48 @@ module haro_hmu_tb;
     end
   endtask
 
+  // Clock gates between frames
+
+  // A back half's gate opens only while a pixel is in that back half or at its input, and between
+  // frames only the input stage, the configuration and the register port are clocked. So once a
+  // frame's last pixel has left and no other frame has been sent, no back half sees a clock edge
+  // until the next beat is offered, though the flush may still advance the pipeline.
+  task automatic open_gate_window();
+    for (int k = 0; k < L; k++) begin
+      if (haro_hmu_tb_gates::found[k] != 1) begin
+        fail($sformatf("bench: %0d clock gates found for the back half of lane %0d",
+                       haro_hmu_tb_gates::found[k], k));
+      end
+      haro_hmu_tb_gates::edges[k] = 0;
+    end
+    gate_window_cycle = pixel_cycle;
+    haro_hmu_tb_gates::watch = 1'b1;
+  endtask
+
+  task automatic check_gate_window();
+    for (int k = 0; k < L; k++) begin
+      if (haro_hmu_tb_gates::edges[k] != 0) begin
+        fail($sformatf("back half of lane %0d clocked %0d times in the %0d cycles after the last pixel left",
+                       k, haro_hmu_tb_gates::edges[k], pixel_cycle - gate_window_cycle));
+      end
+    end
+  endtask
+
+  task automatic close_gate_window();
+    if (haro_hmu_tb_gates::watch) begin
+      haro_hmu_tb_gates::watch = 1'b0;
+      gate_windows++;
+      $display("back halves unclocked for %0d cycles after the last pixel",
+               pixel_cycle - gate_window_cycle);
+    end
+  endtask
+
   // Sample between rising edges, where every output is settled.
   always @(negedge clk_pix) begin
     pixel_cycle++;
+    if (haro_hmu_tb_gates::watch) begin
+      check_gate_window();
+    end
     if (judge) begin
 
       // check the reset window
@@ -636,8 +694,11 @@ module haro_hmu_tb;
     reg_aborted = 1'b0;
     read_data = '0;
 
-    // raise the request
-    @(posedge clk_reg);
+    // raise the request, in this cycle if asked
+    if (!reg_launch_now) begin
+      @(posedge clk_reg);
+    end
+    reg_launch_now = 1'b0;
     #(drive_delay);
     reg_we = write;
     reg_addr = address;
@@ -856,6 +917,7 @@ module haro_hmu_tb;
     idle_cycles(gap);
 
     // offer it, now and then withdrawing it for a cycle
+    close_gate_window();
     last_wait = 0;
     offer_cycle = pixel_cycle;
     forever begin
@@ -942,6 +1004,7 @@ module haro_hmu_tb;
         idle_cycles(gap);
       end
       sof = b == 0 || b == job_early_sof[job];
+      early_sof_sent |= b > 0 && sof;
       send_beat(sof, job_beat_gap[job]);
       if (b == 0 && !source_abort) begin
         job_sof_time[job] = $realtime - drive_delay;
@@ -1140,6 +1203,7 @@ module haro_hmu_tb;
   task automatic pulse_resets(bit pixel, bit register);
     realtime fall;
     realtime act;
+    close_gate_window();
     fall = $realtime;
     act = 2.0 * REG_PERIOD + 4.0 * pix_period;
     reset_count++;
@@ -1359,6 +1423,18 @@ module haro_hmu_tb;
     end
   endtask
 
+  // Write a taller FRAME_SIZE during a frame, ahead of its ignored early pix_in_sof. The frame
+  // keeps the size it started with, and the write leaves the configuration for the next frame.
+  task automatic resize_before_early_sof(int job);
+    int frame;
+    frame = job_frame[job];
+    wait (job_sof_done[job]);
+    reg_write(FRAME_SIZE, (32'(frame_height[frame] + 2 * L) << 16) | 32'(frame_width[frame]));
+    if (early_sof_sent) begin
+      fail("bench: FRAME_SIZE written after the early pix_in_sof");
+    end
+  endtask
+
   task automatic test_frames();
     logic [31:0] data;
 
@@ -1382,13 +1458,17 @@ module haro_hmu_tb;
     run_jobs();
     drain();
 
-    // early pix_in_sof, then stray beats after the tail
+    // early pix_in_sof after a new FRAME_SIZE, then stray beats after the tail
     play_case("specular", -1);
     clear_jobs();
     add_job(0, -1);
-    job_early_sof[0] = frame_width[0] + 7;
+    job_early_sof[0] = 2 * frame_width[0] + 7;
     status_expect[SOF_EARLY] = 1'b1;
-    run_jobs();
+    early_sof_sent = 1'b0;
+    fork
+      run_jobs();
+      resize_before_early_sof(0);
+    join
     finish_input();
     send_stray(5);
     status_expect[STRAY] = 1'b1;
@@ -1791,6 +1871,7 @@ module haro_hmu_tb;
     end
 
     // assert the resets and check that they act without a clock edge
+    close_gate_window();
     fall = $realtime;
     reset_count++;
     if (register) begin
@@ -1809,10 +1890,19 @@ module haro_hmu_tb;
                        pix_in_ready, hgt_out_valid, $realtime - fall));
       end
     end
-    #0.9;
+
+    // release them just after a clk_reg edge
+    @(posedge clk_reg);
+    #(drive_delay / 2.0);
     rst_pix_n = 1'b1;
     rst_reg_n = 1'b1;
     rise = $realtime;
+    if (register) begin
+      ack_low_end = rise;
+    end
+    if (pixel) begin
+      hold_free_until = rise + 4.0 * pix_period;
+    end
 
     // forget what the pixel domain lost
     if (pixel) begin
@@ -1824,10 +1914,19 @@ module haro_hmu_tb;
       tail_active = 1'b0;
     end
 
-    // an access in the first clk_reg cycle after the resets, beside the pixel side's check
+    // A calibration read launched in the cycle in which the resets rose must still take four to
+    // six cycles, because the bypass lets the register port out of reset at once. A calibration
+    // read is the slowest access, so a release held back by the synchronizer pushes it past six.
     reg_timed = 1'b0;
     fork
-      reg_expect(ID, RESET_VALUE[index_of(ID)]);
+      begin
+        reg_launch_now = 1'b1;
+        reg_read(columns[0], data);
+        if (data !== kept[0]) begin
+          fail($sformatf("CAL[%0d] reads %h in the first access after a scan mode reset, %h before",
+                         columns[0], data, kept[0]));
+        end
+      end
       begin
         // The synchronizers are bypassed, so the second clk_pix edge finds the domain out of reset.
         repeat (2) @(posedge clk_pix);
@@ -1840,10 +1939,11 @@ module haro_hmu_tb;
     join
     reg_timed = 1'b1;
     $display("first access after the reset took %0d clk_reg cycles", reg_cycles);
-    if (!pixel && reg_cycles > 6) begin
+    if (!pixel && (reg_cycles < 4 || reg_cycles > 6)) begin
       fail($sformatf("the first access after rst_reg_n rose in scan mode took %0d clk_reg cycles",
                      reg_cycles));
     end
+    reg_expect(ID, RESET_VALUE[index_of(ID)]);
     reg_expect(SPECULAR, pixel ? RESET_VALUE[index_of(SPECULAR)] : 32'h0000_005A);
     reg_expect(CONFIDENCE, pixel ? RESET_VALUE[index_of(CONFIDENCE)] : 32'h0000_3377);
     foreach (columns[i]) begin
@@ -1871,6 +1971,7 @@ module haro_hmu_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
+    gate_check = $test$plusargs("gate_check");
     if ($value$plusargs("period_ns=%s", text)) begin
       pix_period = text.atoreal();
     end
@@ -1913,6 +2014,15 @@ module haro_hmu_tb;
     drain();
     if (queued_pixels() != 0) begin
       fail($sformatf("%0d expected pixels left", queued_pixels()));
+    end
+    close_gate_window();
+    if (gate_check && gate_windows == 0) begin
+      fail("no gap between frames was checked for back-half clock edges");
+    end
+    if (gate_check) begin
+      $display("%0d gaps between frames checked for back-half clock edges", gate_windows);
+    end else begin
+      $display("back-half clock edges not checked, no +gate_check");
     end
     $display("%0d pixels checked, %0d frames", popped, next_frame_id);
     if (!failed) begin
