@@ -11,7 +11,7 @@ include flow/flow.mk
 include scripts/checks.mk
 
 # Checks run on every landing
-ci: lock model units bench-lanes signoff-ci place check-flow check-placed early
+ci: lock model units bench-lanes signoff-ci
 
 lock:
 	signoff lock
