@@ -39,6 +39,7 @@ SELFTEST_SYNTH_NETLIST ?= $(CHECKS_BUILD)/results/sky130hd/haro_hmu/base/1_2_yos
 SELFTEST_SCAN_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
 SELFTEST_SCAN_FLOP ?= g_front[2].u_front.u_slope_x.divisor[5][7]
 SELFTEST_SKEW_SINK ?= u_prev_height.u_macro
+SELFTEST_VIEWS ?= $(or $(VIEWS_DIR),build/views)
 SELFTEST_PATH_ODB ?= $(CHECKS_BUILD)/results/sky130hd/haro_hmu/eco/6_final.odb
 SELFTEST_PATH_SPEF_DIR ?= build/signoff/haro_hmu/parasitics
 EXPECT_FAILURE = scripts/expect_failure.sh $(SELFTEST_WORK)
@@ -79,9 +80,12 @@ selftest: $(IDLE_POWER_WORK)/load.vcd
 	  HMU_PATH_CORNER=fast HMU_PATH_ODB=$(SELFTEST_PATH_ODB) HMU_PATH_SPEF_DIR=$(SELFTEST_PATH_SPEF_DIR) \
 	  HMU_PATH_OUT=$(SELFTEST_WORK)/path_classes HMU_BUILD=$(CHECKS_BUILD) HMU_SDC_FILE=constraints/haro_hmu.sdc \
 	  openroad -exit -no_init -no_splash -threads 4 $(SELFTEST_WORK)/path_classes_renamed.tcl"
+	$(EXPECT_FAILURE) views '^VIEW CHECK FAIL: liberty .*: [0-9]+ groups are not closed, so the file is cut short$$' \
+	  "tclsh tests/cases/truncate_view.tcl $(SELFTEST_VIEWS)/haro_hmu_slow.lib $(SELFTEST_WORK)/truncated_slow.lib && \
+	  tclsh scripts/check_views.tcl $(SELFTEST_VIEWS)/haro_hmu.v liberty $(SELFTEST_WORK)/truncated_slow.lib"
 	@missed=$$(grep -c ' missed ' $(SELFTEST_WORK)/verdicts.txt); \
 	run=$$(wc -l < $(SELFTEST_WORK)/verdicts.txt); \
-	if [ "$$missed" -eq 0 ] && [ "$$run" -eq 7 ]; then \
+	if [ "$$missed" -eq 0 ] && [ "$$run" -eq 8 ]; then \
 	  echo "SELFTEST PASS: $$run checks failed on their bad inputs"; \
 	else \
 	  echo "SELFTEST FAIL: $$missed of $$run checks did not fail as expected"; exit 1; \
