@@ -77,4 +77,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(HMU_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HMU_ROOT)/flow/antennas.tcl
 
 # Finishing
+# Metal fill stays on met1 to met4, from a copy of the platform's rules that flow/flow.mk writes
 export USE_FILL = 1

@@ -370,7 +370,7 @@ if {[repair_antennas]} {
 
 # Fill again, check and write
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-density_fill -rules $platform/fill.json
+density_fill -rules $::env(HMU_BUILD)/fill_block.json
 global_connect
 check_placement -verbose
 check_antennas

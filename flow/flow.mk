@@ -152,10 +152,15 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/grt.done
 	$(FLOW_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Metal fill, final report and netlist, then the GDS
+# Metal fill on met1 to met4, final report and netlist, then the GDS
+# The chip owns met5 outside the block's supply straps, so the platform's fill rules lose their met5 entry.
+FLOW_FILL_RULES = $(FLOW_WORK)/fill_block.json
+
 $(FLOW_STAMPS)/final.done: $(FLOW_STAMPS)/final.key $(FLOW_STAMPS)/route.done
-	$(FLOW_ORFS) do-finish
-	$(FLOW_ORFS) do-gds
+	python3 -c "import json, sys; rules = json.load(open(sys.argv[1])); del rules['layers']['met5']; json.dump(rules, open(sys.argv[2], 'w'), indent=2)" \
+	  $(FLOW_WORK)/platform/fill.json $(FLOW_FILL_RULES)
+	$(FLOW_ORFS) FILL_CONFIG=$(FLOW_FILL_RULES) do-finish
+	$(FLOW_ORFS) FILL_CONFIG=$(FLOW_FILL_RULES) do-gds
 	tclsh scripts/cell_list.tcl check $(FLOW_RESULTS)/6_final.v
 	touch $@
 
@@ -177,7 +182,7 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/final.done
 	done
 	cp $(FLOW_ECO_RESULTS)/6_1_fill.sdc $(FLOW_ECO_RESULTS)/6_final.sdc
 	$(FLOW_ORFS) FLOW_VARIANT=eco do-6_report
-	$(FLOW_ORFS) FLOW_VARIANT=eco do-gds
+	$(FLOW_ORFS) FLOW_VARIANT=eco FILL_CONFIG=$(FLOW_FILL_RULES) do-gds
 	tclsh scripts/cell_list.tcl check $(FLOW_ECO_RESULTS)/6_final.v
 	touch $@
 
@@ -217,7 +222,7 @@ signoff: views
 	$(MAKE) -k --no-print-directory $(FLOW_FINAL_CHECKS) checks || status=1; \
 	$(MAKE) --no-print-directory $(FLOW_FINAL_CHECKS) selftest || status=1; \
 	$(FLOW_ORFS) $(FLOW_STAGE_NETLISTS) || status=1; \
-	tclsh scripts/cell_list.tcl report $(VIEWS_DIR)/cell_list.txt $(FLOW_RESULTS)/1_2_yosys.v \
+	tclsh scripts/cell_list_report.tcl $(VIEWS_DIR)/cell_list.txt $(FLOW_RESULTS)/1_2_yosys.v \
 	  $(addprefix $(FLOW_RESULTS)/,$(FLOW_STAGE_NETLISTS)) $(FLOW_RESULTS)/6_final.v $(FLOW_ECO_RESULTS)/6_final.v \
 	  $(VIEWS_DIR)/haro_hmu.v $(VIEWS_DIR)/haro_hmu_pg.v || status=1; \
 	HMU_PLACED_ODB=$(FLOW_ECO_RESULTS)/6_final.odb HMU_SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
