@@ -216,8 +216,10 @@ FLOW_FINAL_CHECKS = XCHECK_NETLIST=$(FLOW_ECO_RESULTS)/6_final.v SCAN_SHIFT_DB=$
 # Netlists of the stages between synthesis and the final block, written by the flow from each stage's database
 FLOW_STAGE_NETLISTS = 2_floorplan.odb.v 3_place.odb.v 4_cts.odb.v 5_1_grt.odb.v 5_route.odb.v
 
+# The own checks run beside sign-off, which takes its 8 threads mostly in the DRC deck.
 signoff: views
-	signoff run signoff/haro_hmu.toml --out $(SIGNOFF_OUT) -j 8 --record; echo $$? > $(FLOW_WORK)/signoff_status.txt
+	{ signoff run signoff/haro_hmu.toml --out $(SIGNOFF_OUT) -j 8 --record > $(FLOW_WORK)/signoff_run.out 2>&1; \
+	  echo $$? > $(FLOW_WORK)/signoff_status.txt; } & \
 	status=0; \
 	$(MAKE) -k --no-print-directory $(FLOW_FINAL_CHECKS) checks || status=1; \
 	$(MAKE) --no-print-directory $(FLOW_FINAL_CHECKS) selftest || status=1; \
@@ -227,6 +229,8 @@ signoff: views
 	  $(VIEWS_DIR)/haro_hmu.v $(VIEWS_DIR)/haro_hmu_pg.v || status=1; \
 	HMU_PLACED_ODB=$(FLOW_ECO_RESULTS)/6_final.odb HMU_SYNTH_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
 	  openroad -exit -no_init -no_splash scripts/check_placed.tcl || status=1; \
+	wait; \
+	cat $(FLOW_WORK)/signoff_run.out; \
 	test $$status = 0 && test "$$(cat $(FLOW_WORK)/signoff_status.txt)" = 0
 
 # Worst path of each path class on the final block, setup at the slow corner and hold at the fast one
