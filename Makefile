@@ -30,10 +30,10 @@ bench:
 # Compile the testbench at the other lane counts
 LANES_NOW := $(shell sed -nE 's/^ *localparam int LANES = ([0-9]+);.*/\1/p' rtl/hmu_pkg.sv)
 
-bench-lanes:
-	for lanes in 3 4 5; do \
-	  if [ "$$lanes" != "$(LANES_NOW)" ]; then scripts/run_bench.sh $$lanes || exit 1; fi; \
-	done
+bench-lanes: $(addprefix bench-lanes-,$(filter-out $(LANES_NOW),3 4 5))
+
+bench-lanes-%:
+	scripts/run_bench.sh $*
 
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 8
