@@ -1,61 +1,194 @@
-Haro-HMU integration notes
+Haro-HMU integration guide
 ==========================
 
-These notes are for the chip team that places ``haro_hmu`` four times, one
-instance per stripe of the frame. The ports and registers are described in
-the interface description, and the function in the specification.
+``haro_hmu`` is a flat hard block of 2774.26 by 1732.64 um in sky130hd,
+with seven SRAMs and three lanes, closed at 80 MHz. Your chip places it four
+times, one instance for each stripe of the frame. The Haro-HMU
+specification gives its function and the Haro-HMU interface its ports and
+registers. This guide says how to place, feed, clock, time and test it.
+Until the closing run, every view and figure here comes from run R06, which
+is not signed off.
 
-Clocks and resets
------------------
+Views
+-----
+
+``make views`` writes the views into ``build/views/`` from the final
+database and checks each one as it is written. Each Liberty view comes from
+an OpenROAD session of its own, because a session with several corners
+loaded gives the fast model the slow clock-to-output.
+
+========================== ===============================================================
+File                       Contents
+========================== ===============================================================
+``haro_hmu.gds``           routed layout, SRAMs included
+``haro_hmu.v``             netlist without fill, taps and other cells that have no signal
+                           pin, for simulation and timing
+``haro_hmu_pg.v``          netlist of every instance with its supply pins, for LVS
+``haro_hmu.lef``           abstract: outline, pins, and every layer blocked over the block
+``haro_hmu_slow.lib``      timing model at ss, 1.60 V, 100 C
+``haro_hmu_typ.lib``       timing model at tt, 1.80 V, 25 C
+``haro_hmu_fast.lib``      timing model at ff, 1.95 V, -40 C
+``haro_hmu_slow.spef``     parasitics with the kit's maximum rules
+``haro_hmu_typ.spef``      parasitics with the kit's nominal rules
+``haro_hmu_fast.spef``     parasitics with the kit's minimum rules
+``haro_hmu_func.sdc``      the block's functional constraints, as read on the routed block
+``haro_hmu_shift.sdc``     the block's scan shift constraints, as read on the routed block
+``pin_list.rst``           place, edge and layer of every pin, copied into ``doc/`` as the
+                           Haro-HMU pin list
+========================== ===============================================================
+
+Time setup with the slow model and hold with the fast one, each with its
+own parasitics where you time the block flat. Use the typical corner for
+power and for a nominal check. The Liberty models hold the functional mode
+only. The mode constraints show the budgets that the block was closed
+against, and you need them only to time the block alone again.
+
+Clocks
+------
 
 Drive ``clk_pix`` at 80 MHz and ``clk_reg`` at 20 MHz. The two clocks are
-asynchronous to each other and both must run while either reset is low,
-because each reset is taken through synchronizers in both domains. Hold
-``rst_pix_n`` and ``rst_reg_n`` low for at least 100 ns. After
-``rst_pix_n`` rises, wait for ``pix_in_ready`` before you offer the first
-beat. You can release the two resets in either order.
+asynchronous to each other. Both enter on the south edge, and each is
+buffered beside its pin. Every Liberty model carries the block's insertion
+delay as the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of
+``clk_pix`` and ``clk_reg``, taken from the earliest and the latest
+register without a driver at the port. Give these arcs to your tree
+builder as the pin's insertion delay, so that your registers on the block's
+ports are clocked together with the block's registers.
+
+The R06 sign-off measured the mean arrival at the block's registers with a
+``sky130_fd_sc_hd__buf_4`` driving each clock port and the constraints'
+derates. These figures are the latest until the closing run:
+
+============ ========== ========== ==========
+Clock        Slow       Typical    Fast
+============ ========== ========== ==========
+``clk_pix``  4.32 ns    2.36 ns    1.56 ns
+``clk_reg``  1.38 ns    0.75 ns    0.50 ns
+============ ========== ========== ==========
 
 Port timing
 -----------
 
-=============== =============================== ==================================
-Interface       Budget at the block             Driver and load assumed
-=============== =============================== ==================================
-``pix_in_``     5.0 ns each way on ``clk_pix``  ``sky130_fd_sc_hd__buf_4``, 10 fF
-``hgt_out_``    5.6 ns each way on ``clk_pix``  ``sky130_fd_sc_hd__buf_4``, 20 fF
-``reg_``        25 ns each way on ``clk_reg``   ``sky130_fd_sc_hd__buf_4``, 10 fF
-=============== =============================== ==================================
+The block was closed against these budgets outside it, counted from the
+mean clock arrival at its registers. An input delay is the time your side
+takes from the clock edge to the pin, and an output delay is the time your
+side needs from the pin to its capturing edge. The least delay of every
+signal port is 0 ns, so an input must not change before the clock edge
+reaches the block's registers.
 
-The budgets count from the mean clock arrival at the block's registers, so
-the chip's tree must deliver ``clk_pix`` to the block with the insertion
-delay given in the block's Liberty view. Every output comes straight from
-a flip-flop, and every input lands in a register.
+========================== =========== =================== ======================= =====
+Ports                      Clock       Input delay, max    Output delay, max       Load
+========================== =========== =================== ======================= =====
+``pix_in_``                clk_pix     5.0 ns              5.0 ns (``ready``)      10 fF
+``hgt_out_``               clk_pix     5.6 ns (``ready``)  5.6 ns                  20 fF
+``reg_``                   clk_reg     25 ns               25 ns                   10 fF
+``scan_in``, ``scan_out``  its chain's 5.0 ns              5.0 ns                  10 fF
+========================== =========== =================== ======================= =====
+
+Every input is driven by a ``sky130_fd_sc_hd__buf_4`` in these budgets.
+Every output comes straight from a flip-flop, and every input lands in a
+register after at most a few gates. In R06 the block's port registers lie
+within 0.27 ns of the mean arrival at the slow corner. In scan shift every
+functional port has 5.0 ns each way on its clock, and ``scan_en`` has
+5.0 ns on both clocks. The resets are asynchronous and reach the block's
+registers within one ``clk_pix`` period. They have no hold requirement.
+
+Power
+-----
+
+The supply pins are the block's horizontal met5 straps, 1.6 um wide, which
+run across the whole core. Each net has 63 straps from x = 5.06 um to
+x = 2769.20 um. The lowest VDD strap and the highest VSS strap are broken
+into pieces, which join the grid through the block's met4 and need no feed
+of their own. Feed every full strap of VDD and of VSS at both ends. Met5 is
+the top layer of the kit, and your met5 cannot cross the straps, so the
+ends are the only place where your grid can meet them.
+
+The R06 sign-off found a static drop of 0.05% on each rail with every met5
+strap held at the supply along its whole length. The drop along the straps
+from their ends, which the specification estimates under Power grid, and
+your own grid's drop add to it. Together they must stay within the
+specification's 3% on each rail, which leaves your grid about 2.5% up to
+the ends of the straps. Feeding a strap from one end only quadruples the
+drop along it. Run your drop analysis with the block's straps fed where
+your grid meets them, not along their length.
+
+Plan for 139.9 mW for each instance at the workload, the R06 estimate at the
+typical corner. It counts each SRAM at its Liberty power plus the 8 mW that
+the specification's drop limit assigns to it.
+
+Placement
+---------
+
+Pixel inputs sit on the west edge and heights on the east edge, both on
+met3. The register port, clocks, resets and scan pins sit on the south
+edge on met2. The pin list gives each pin's place. The block keeps its
+cells and straps about 5 um inside its edges, and its SRAMs another 20 um
+inside that. Only the wires to its pins come closer to the edges, so the
+block needs no halo beyond its outline. Leave room beside the west and east
+edges for the supply connections to the strap ends, and along the pin
+edges for your routing. Keep every wire and cell of yours out of the
+outline on met1 to met4, which the block fills and which the abstract
+blocks whole. On met5 the abstract gives only the straps, as the supply
+pins, and your met5 may pass between them.
+
+Reset and start-up
+------------------
+
+Both clocks must run while either reset is low, because each reset passes
+through synchronizers in both domains. Follow these steps after power-on:
+
+#. Start ``clk_pix`` and ``clk_reg``.
+#. Hold ``rst_pix_n`` and ``rst_reg_n`` low for at least 100 ns, then
+   release them in either order. You may drive them from any clock domain.
+#. The register port leaves reset two ``clk_reg`` cycles after
+   ``rst_reg_n`` rises, and the pixel domain at most 100 ns plus four
+   ``clk_pix`` cycles after ``rst_pix_n`` rises.
+#. Load all 1,024 calibration words, because the SRAMs hold no defined
+   value after power-on. Write the frame size and the thresholds.
+#. Offer the first beat once ``pix_in_ready`` is high.
+
+While the pixel domain is in reset, ``pix_in_ready`` and ``hgt_out_valid``
+stay low. The calibration words survive both resets, so after a later
+reset you need to reload only the configuration. Write the frame size and
+the thresholds before each frame's ``pix_in_sof``. A frame with a new width
+must follow the previous frame's tail beats, as the specification describes
+under Pixel stream. Read ``STATUS`` after a frame to see whether the stream
+broke a rule.
 
 Test
 ----
 
-Tie ``scan_en`` and ``scan_mode`` low in functional mode. In scan shift,
-hold both high and run both clocks at 20 MHz. Chains 0 to 7 shift on
-``clk_pix`` and chain 8 on ``clk_reg``, between ``scan_in[n]`` and
-``scan_out[n]``. ``scan_mode`` bypasses the reset synchronizers, so the
-reset ports reach every register directly while it is high.
+The block has nine scan chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0
+to 7 shift on ``clk_pix`` and chain 8 on ``clk_reg``, and no chain mixes
+clocks. In R06 chains 0 to 7 hold 756 to 772 flip-flops and chain 8 holds
+86, and no chain inverts.
 
-Physical
---------
+================ ============ ============= ====================
+Mode             ``scan_en``  ``scan_mode`` Clocks
+================ ============ ============= ====================
+functional       0            0             80 and 20 MHz
+shift            1            1             both at 20 MHz
+capture          0            1             both at 20 MHz
+================ ============ ============= ====================
 
-The block uses met1 to met4 for signals. Its supply pins are its met5
-straps, and the rest of met5 belongs to the chip. Pixel inputs are on the
-west edge, heights on the east edge, and the register port, clocks, resets
-and scan pins on the south edge. The static drop inside the block is held
-to 3% on each rail with each SRAM counted at 8 mW, so the chip's own grid
-must keep its share of the drop budget above the block.
+``scan_mode`` bypasses the reset synchronizers, so the reset ports reach
+every register directly while it is high. Hold both resets high while you
+shift. Every clock gate passes the clock while ``scan_en`` is high. The
+sign-off times the functional and shift modes only, so give capture no
+more than the shift rate. For your pattern generator, ``python3
+scripts/scan_chains.py build/views/haro_hmu.v --list FILE`` traces the
+chains in the netlist view and writes the flip-flops of each chain in order
+from its scan input.
 
-Software
---------
+SRAM timing estimate
+--------------------
 
-Load all 1,024 calibration words after power-on, because the SRAMs hold no
-defined value, and after that whenever the calibration changes. The words
-survive both resets. Write the frame size and the thresholds before each
-frame's ``pix_in_sof``. A frame with a new width must follow the previous
-frame's tail beats, as the specification describes under Pixel stream. Read
-``STATUS`` after a frame to see whether the stream broke a rule.
+The SRAMs have a typical Liberty view only. The block's timing at the slow
+and fast corners takes it with a 10% derate, so every view that times the
+SRAM paths, and the power and drop figures above, are estimates. The read
+paths leave room for an SRAM slower than that view. In R06 the read data
+paths have 2.47 to 4.11 ns of setup slack at the slow corner, so they would
+tolerate 2.25 to 3.74 ns more clock-to-output than the typical view gives.
+Their hold slack at the fast corner is at least 6.56 ns. ``make
+path-classes`` reports the worst path of each class on the final database.

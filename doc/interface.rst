@@ -2,7 +2,7 @@ Haro-HMU interface
 ==================
 
 This is what you see at the ports and registers of ``haro_hmu``. L is the
-``LANES`` parameter, 4 in this release. Lane k of a bus is bits
+``LANES`` parameter, 3 in this release. Lane k of a bus is bits
 [k*N + N - 1 : k*N] for a field of N bits.
 
 Ports

@@ -412,11 +412,140 @@ lane 0's back half reads them. The south row holds ``u_cal_gain`` and
 The register port, clocks, resets and scan pins sit on the south edge
 between them. Every macro keeps a channel of at least 20 um on its sides and
 on its edge side. Pixel inputs enter on the west edge and heights leave on
-the east edge. Lanes run west to east in the band, lane 0 at the north, with
-the front halves in the western two-thirds and the back halves together in
-the eastern third.
+the east edge. Lanes run west to east in the band. The front halves share
+the western two-thirds without a fixed order, because every front half takes
+pixels from the input stage at the west edge and gains and offsets from the
+south-west memories, and hands its results to the next lane's back half
+rather than to a neighbour in the band. The back halves sit together east of
+them, lane 0 at the north beside the memories that it reads and lane L - 1
+at the south. In run R08 the front halves' flip-flops lie between 860 and
+1,360 um from the west core edge on average, and the back halves' between
+1,800 and 1,860 um, at 1,000, 830 and 710 um from the south edge for lanes
+0, 1 and 2.
 
-Signals route on met1 to met4. The power grid has met1 followpins, met4
-straps and met5 straps, and the block's supply pins are its met5 straps,
-because the chip owns the rest of met5. Static drop is at most 3% on each
-rail with each SRAM counted at 8 mW.
+Power grid
+~~~~~~~~~~
+
+Signals route on met1 to met4, and the grid uses met1, met4 and met5.
+Every row boundary carries a 0.48 um met1 followpin. Vertical met4 straps
+1.6 um wide repeat every 27.14 um for each net (59 sites), with VDD and VSS
+13.57 um apart. Horizontal met5 straps 1.6 um wide repeat every 27.2 um for
+each net (ten rows), with VDD and VSS 13.6 um apart, and run across the
+whole core. The met5 straps are the block's supply pins, because the chip
+owns the rest of met5. Each crossing of a followpin with a met4 strap of
+its net has a via stack of five via1, four via2 and four via3 cuts. Each
+crossing of met4 with met5 has one via4 cut, which is all that a 1.6 um
+square holds under the enclosure rules. The met4 straps stop at the SRAMs,
+whose own met4 supply rings meet the met5 straps in about 15 via4 cuts on
+each side of a ring for each net. Static drop is at most 3% on each rail
+with each SRAM counted at 8 mW.
+
+The current comes from the power at the workload in run R06, at the typical
+corner, where the standard cells take 67.4 mW. Counting the seven SRAMs as
+above, the block takes 123.4 mW, which is 68.5 mA on each rail at 1.8 V. Fed
+over all its met5 straps, each strap of a net brings in about 1.1 mA,
+whether it crosses the logic band or an SRAM row (four SRAMs of 4.4 mA
+under about 15 straps). The standard cells' 37.4 mA over the 2.85 mm2 of
+core outside the SRAMs is 13 nA/um2, so each met4 to met5 crossing gathers
+9.7 uA from its 27.14 by 27.2 um, and each via stack 1.9 uA from 27.14 um
+of followpin. In the table, the limit is the kit's average DC current limit
+at 90 C, per um of width or per cut, applied to the size shown. The last
+column is the largest current on any element of either net in the R06
+sign-off's drop solution, which adds the same count to each SRAM's Liberty
+power and brings that current in at the middle of the ring's sides. For
+met5 it is the current that the busiest strap takes in.
+
+================== ================= ========== ========== ==========
+Element            Size              Limit      Estimate   R06 worst
+================== ================= ========== ========== ==========
+met1 followpin     0.48 um           1.34 mA    1.9 uA     0.074 mA
+via1 to via3 stack 5, 4 and 4 cuts   1.45 mA    1.9 uA     0.056 mA
+met4 strap         1.6 um            10.9 mA    9.7 uA     0.051 mA
+via4 in the band   one cut           2.49 mA    9.7 uA     0.070 mA
+via4 at an SRAM    one cut           2.49 mA    0.15 mA    1.62 mA
+met5 strap         1.6 um            16.3 mA    1.1 mA     10.3 mA
+================== ================= ========== ========== ==========
+
+A wire that is loaded evenly and fed at both ends drops i r L^2 / 8 at its
+middle, for a current i and a resistance r per unit length. Along a
+followpin between met4 straps (71 nA/um, 0.26 ohm/um, 27.14 um) that is
+1.7 uV, and along a met4 strap between met5 straps (0.36 uA/um,
+0.029 ohm/um, 27.2 um) 1.0 uV. The via stack (2.6 ohm) adds 5.0 uV and the
+via4 cut (0.38 ohm) 3.7 uV. The grid below met5 therefore loses about
+11 uV, against 54 mV at the limit. The busiest part of the band in R06, under the
+clock gates in the middle of the core, draws about seven times the mean,
+which leaves the margin almost whole. The R06 sign-off put the worst static
+drop at 0.93 mV on VDD (0.051%) and 0.89 mV on VSS (0.049%) at a supply pin
+of ``u_mask``, where the SRAM current crosses the macro's own ring.
+
+Drop therefore sets neither pitch. The widths are the least that take a
+via4 cut. The met4 pitch is set by routing: each strap lands a via stack on
+every followpin of its net, and the 1.6 um pads of those stacks close about
+four met2 tracks under it, so the two straps of a pitch take about 8 of its
+59 met2 tracks and 5 of its 29 met4 tracks. A denser grid would cost the
+router more and gain nothing. The met5 pitch costs no routing, because no
+signal uses met5, and it is kept at ten rows to give each SRAM ring about
+30 via4 cuts on each net. Even R06's solution, which loads only a few of
+them, keeps every cut within its limit.
+
+The sign-off holds every met5 strap at the supply along its whole length.
+The chip can reach a strap only at its west and east ends, because met5 is
+the top layer of the kit, and a strap 2,764 um long has 49 ohm. Fed at both
+ends, its current drops about 6.7 mV (0.37%) in the middle, and four times
+as much when it is fed from one end. That drop belongs to the chip's share
+of the limit. The estimate spreads each SRAM's current over its ring, while
+the busiest strap in R06's solution took in nearly ten times as much, so the
+chip's own drop analysis must feed the straps only where its grid meets
+them.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_pix`` enters on the south edge, where a ``sky130_fd_sc_hd__clkbuf_16``
+beside its pin drives the wire to the root of the tree in the middle of the
+core. ``clk_reg`` is buffered at its pin in the same way. The eight coarse
+clock gates (``sky130_fd_sc_hd__sdlclkp_4``) are placed in a row in the
+middle of the core, where the root buffer goes, and fixed there before the
+tree is built. Each gated subtree then starts from the same point as the
+free branch, and the tree builder does not pull each gate towards its own
+registers.
+
+The tree builder runs without dummy loads, with sinks clustered by the
+buffer's capacitance, about ten registers a leaf. It builds an H-tree to
+the gates, a tree for each gated net and one for the free registers, and
+balances them with delay buffers. The SRAM clock pins are taken off their
+nets before the tree is built, because the builder would put them on a
+tree of their own and clock them early. Afterwards each one hangs on a copy
+of the nearest leaf buffer of its old net, placed beside that leaf, so that
+the SRAM is clocked with the registers around it. Where that leaf is more
+than 300 um from the pin, the copy moves one level up, beside the leaf's
+driver, and drives a buffer at the pin, because a long pin net broke the
+pin's antenna rule.
+
+The built tree is then repaired in three steps:
+
+- Registers on upper clock nets move to the nearest leaf below, since they
+  would be clocked a level early on a net that spans the whole branch.
+- A leaf net with a clock pin slower than 0.18 ns at the placement estimate
+  is split, and a copy of its driver takes the farther half of its
+  registers. Sign-off allows 0.15 ns at the typical corner. The slow
+  corner runs about 1.5 times the typical and routing adds to the estimate,
+  so the bound at the slow corner is 0.18 ns.
+- The leaf buffers whose registers are clocked earliest get a
+  ``sky130_fd_sc_hd__clkbuf_2`` ahead of them, in up to four rounds, until
+  every leaf arrives within 0.3 ns of the latest. The tree builder balances
+  only each tree's mean arrival, and the 0.3 ns leaves routing some margin
+  under the 0.6 ns skew limit.
+
+Setup and hold are then repaired at the slow and fast corners. The figures
+below come from the tree stage, with parasitics estimated from placement.
+
+================================ ============================ =========================
+Tree stage                       Skew, slow / typical / fast  Insertion delay, slow
+================================ ============================ =========================
+R04, the earlier tree step       0.723 / 0.417 / 0.291 ns     4.48 to 5.20 ns
+R05 placement, the steps above   0.354 / 0.243 / 0.185 ns     4.18 to 4.54 ns
+================================ ============================ =========================
+
+The skew limit is judged on the routed block with extracted parasitics, by
+``make clock-skew`` at every corner, and the run records give each result.
