@@ -163,7 +163,7 @@ proc clock_slew_violators {} {
 }
 
 # Count what sign-off would fail: setup and electrical limits in func, hold in merged, which holds the shift paths too
-# Only hold, electrical and antenna misses are repaired here. Setup, clock slew and skew are reported, since the tree and timing repair before routing own them.
+# Only hold, electrical, clock slew and antenna misses are repaired here. Setup and skew are reported, since the tree and timing repair before routing own them.
 proc violations {} {
   read_mode func
   set setup [sta::worst_slack -corner slow -max]
@@ -178,7 +178,7 @@ proc violations {} {
   foreach entry $electrical {
     puts "eco: over the limit [join $entry { }]"
   }
-  return [expr {$hold < 0 || [llength $electrical] > 0 || $antennas > 0}]
+  return [expr {$hold < 0 || [llength $electrical] > 0 || $clock_slews > 0 || $antennas > 0}]
 }
 
 # Extract: write the database unchanged and extract each corner
@@ -271,6 +271,75 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 set_routing_layers -signal met1-met4 -clock met3-met4
 global_route -start_incremental
+
+# Split each clock net with a slow clock pin at the widest gap between its registers
+# A copy of the driver, on the same input net, takes the group farther from the driver, so both groups keep their level in the tree. In R08 the tree step's split had left one register 560 um from its driver and two more 270 um the other way.
+set copies 0
+set split_nets {}
+foreach entry [clock_slew_violators] {
+  set iterm [find_iterm [lindex $entry 0]]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [$net getName] in $split_nets || ![regexp {__clkbuf_} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set source [$driver getInst]
+  set loads {}
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock] && [[$load getMTerm] getName] eq "CLK"} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap load $loads {list [lindex [[$load getInst] getLocation] $axis] $load}]]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  set source_position [lindex [$source getLocation] $axis]
+  set middle [expr {([lindex $low end 0] + [lindex $high 0 0]) / 2}]
+  set far [expr {$source_position >= $middle ? $low : $high}]
+  set copy [odb::dbInst_create $block [$source getMaster] "eco_clkcopy_$copies"]
+  set copy_net [odb::dbNet_create $block "eco_clknet_copy_$copies"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$source findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach item $far {
+    set load [lindex $item 1]
+    $load disconnect
+    $load connect $copy_net
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  lappend split_nets [$net getName]
+  puts "eco: [$net getName] split at a gap of [expr {$widest / double($dbu)}] um, [llength $far] of [llength $loads] registers on [$copy getName]"
+  incr copies
+}
 
 # Buffer each signal net over a slew or capacitance limit at its driver
 # The extracted parasitics name these nets; the placement estimates that the repair commands use saw none of them.
