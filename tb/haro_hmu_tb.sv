@@ -1459,16 +1459,24 @@ module haro_hmu_tb;
     drain();
 
     // early pix_in_sof after a new FRAME_SIZE, then stray beats after the tail
+    // Put the early beat in the middle of lane 0's last stripe-row. The frame takes
+    // ceil(H / L) * W beats, so a fixed beat can fall past its end at five lanes, and an earlier
+    // one can come before the size write has landed.
     play_case("specular", -1);
     clear_jobs();
     add_job(0, -1);
-    job_early_sof[0] = 2 * frame_width[0] + 7;
+    job_early_sof[0] = lane0_beats(frame_width[0], frame_height[0]) - frame_width[0] / 2;
+    $display("early pix_in_sof at beat %0d of %0d", job_early_sof[0],
+             lane0_beats(frame_width[0], frame_height[0]));
     status_expect[SOF_EARLY] = 1'b1;
     early_sof_sent = 1'b0;
     fork
       run_jobs();
       resize_before_early_sof(0);
     join
+    if (!early_sof_sent) begin
+      fail($sformatf("bench: the early pix_in_sof at beat %0d was never sent", job_early_sof[0]));
+    end
     finish_input();
     send_stray(5);
     status_expect[STRAY] = 1'b1;
