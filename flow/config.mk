@@ -31,6 +31,8 @@ export HMU_CLOCK_GATE_MIN_FLOPS = 4
 
 # Floorplan
 export HMU_UTILIZATION = 46
+# Outline fixed at RTL freeze, from the synthesized area of b20a86c at 46%
+export HMU_DIE_SIZE = 2774.26 1732.64
 export HMU_ASPECT = 1.6
 export HMU_CORE_MARGIN = 5
 export HMU_MACRO_CHANNEL = 20

@@ -1,4 +1,4 @@
-# Outline from the synthesized area
+# Outline
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,6 +34,14 @@ set core_width [expr {round(($aspect * $die_height - 2.0 * $margin_x) / $site_wi
 set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2.0 * $margin_x}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
+
+# Keep the outline fixed at RTL freeze where one is given
+# Synthesis after the freeze gave 377 um2 more cells, and the derived core grew by a row, which broke the locked die area in R08.
+if {[info exists ::env(HMU_DIE_SIZE)]} {
+  lassign $::env(HMU_DIE_SIZE) die_width die_height
+  set core_width [expr {$die_width - 2.0 * $margin_x}]
+  set core_height [expr {$die_height - 2.0 * $margin_y}]
+}
 
 # Hand the areas to the flow's floorplan step
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
