@@ -18,4 +18,6 @@ R02-3 b20a86c  placement          +1.549 0.00          0
 R04   b20a86c  clock tree         +0.016 0.00   +0.050                 371,780
 R05   727abc1  routed, sign-off   +0.622 0.00   +0.047 0         0     384,450
 R06   ee78ccb  ECO, sign-off      +0.619 0.00   +0.051 0         0     384,860
+R07   fbaf963  bench and mutants
+R08   16f4f38  ECO, sign-off      +0.750 0.00   +0.050 0         0     376,816
 ===== ======== ================== ====== ====== ====== ========= ===== ========
