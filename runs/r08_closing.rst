@@ -185,6 +185,48 @@ The model's clock-to-output runs up to 0.105 ns later than the block's own
 timing, because it lumps the output wire into the load. The abstract's 358
 signal pins match the pin list in side, layer and centre.
 
+Sign-off notes
+--------------
+
+Every ``note:`` line of the R08 sign-off report, which say what each check
+left out or estimated::
+
+    lock: note: there is no ../shared/lock, so nothing was compared
+    coverage: note: 1 points in constant functions, or in code that constants switch off, are not counted
+    mutants: note: survivor 9 (all): rtl/hmu_config.sv:45: u_config.access_done stuck at 0 in '!access_done', in the logic of u_config.answer
+    mutants: note: survivor 22 (all): rtl/hmu_row_store.sv:185: u_row_store.even_read_done is never reset
+    mutants: note: survivor 23 (all): rtl/hmu_lane_back.sv:36: g_back[1].u_back.valid[4] inverted in 'busy | valid[stage]', in the logic of g_back[1].u_back.busy
+    mutants: note: survivor 29 (all): rtl/hmu_calibration.sv:82: u_calibration.access_capture is never reset
+    mutants: note: survivor 95 (control): rtl/hmu_lane_back.sv:36: 'busy | valid[stage]' stuck at 1, in the logic of g_back[1].u_back.busy
+    size: note: the design has 37824 of the 76000 cells planned
+    equiv: note: compared only with scan_en = 0, scan_mode = 0
+    equiv: note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+    rtl: note: compared only with scan_en = 0, scan_mode = 0
+    rtl: note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+    crossings: note: mode shift only shifts scan chains, and was not searched
+    crossings: note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    crossings: note: listed with a reason, and not verified: other/rst_pix_n
+    crossings: note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    frozen: note: the configuration freezes nothing
+    routing: note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+    routing: note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    power: note: activity comes from a run without cell delays, so glitch power is left out
+    power: note: activity is counted from 44031.2 to 76031.2 ns of the run's 99517.4
+    power: note: the power of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_sram_1kbyte_1rw1r_8x1024_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    ir: note: static, with ideal supplies: VDD over its 66 pin shapes on met5; VSS over its 70 pin shapes on met5
+    drc: note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+    drc: note: density was not checked
+    lvs: note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+    slack: note: paths that touch sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 are estimates: the timing views are typical only
+    electrical: note: 153 listed macro pins are held to the SDC's limits in place of their own
+    electrical: note: antenna diodes count as capacitance, and not as fanout
+    constrained: note: timed by set_max_delay alone, with no port budget: rst_pix_n, rst_reg_n
+    rebuilt: note: no [[rebuilt]] view is listed
+    levels: note: no macro is a hardened block with a gds and no netlist
+    faults: note: no [[fault]] is listed for this run
+    record: note: 18 figures were written to runs/signoff.csv, not compared
+
+
 Duration
 --------
 
