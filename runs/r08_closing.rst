@@ -241,7 +241,16 @@ stage and the ECO, so no single wall-clock figure exists for it.
 Not run or open
 ---------------
 
-- The die area stays open until R09 finishes.
+- The die area stays open until R09 finishes. R09 (b0ad5fc, from the
+  floorplan in the same clone, with ``signoff/pending`` emptied in its
+  working tree) had the frozen die (2774.26 x 1732.64 um), no global-route
+  overflow and a clean detailed route. Its ECO took one round for a slow
+  net into ``u_cal_offset.u_macro/din0`` (1.13 ns against the SDC's
+  1.00 ns) and one antenna net, and then read::
+
+      eco: setup WNS 0.730 ns, hold worst 0.049 ns, 0 slew or capacitance, 0 clock slew, 0 antenna violations, clk_pix skew 0.422 ns
+
+  Its views and sign-off had not run when this record was written.
 - ``signoff run --release`` was started on R08 and stopped, since R08 could
   not pass.
 - ``flow/cts_repair.tcl`` and ``flow/eco.tcl`` still share the eight lines
