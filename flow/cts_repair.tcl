@@ -68,24 +68,8 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# Find the place just outside an SRAM beside one of its pins
-proc beside_pin {iterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [$iterm getBBox]
-  set macro [[$iterm getInst] getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set offset [expr {6 * $dbu}]
-  set gaps [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
-    [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
-  switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
-    west {set x [expr {[$macro xMin] - $offset}]}
-    east {set x [expr {[$macro xMax] + $offset}]}
-    south {set y [expr {[$macro yMin] - $offset}]}
-    north {set y [expr {[$macro yMax] + $offset}]}
-  }
-  return [list $x $y]
-}
+# beside_pin and copy_clock_driver
+source [file join [file dirname [info script]] clock_edit.tcl]
 
 # Move register clock pins from upper clock nets to the nearest leaf below
 # A register there arrives one level early, and its net, which spans the whole branch, broke the clock slew limit in R05.
@@ -240,23 +224,7 @@ foreach net [$block getNets] {
     lappend sorted [list [expr {abs([lindex [[$load getInst] getLocation] $axis] - $source_position)}] $load]
   }
   set far [lrange [lsort -integer -index 0 $sorted] [expr {[llength $sorted] / 2}] end]
-  set copy [odb::dbInst_create $block [$source getMaster] "clkcopy_$copies"]
-  set copy_net [odb::dbNet_create $block "clknet_copy_$copies"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$source findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach item $far {
-    set load [lindex $item 1]
-    $load disconnect
-    $load connect $copy_net
-    lassign [[$load getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
+  copy_clock_driver $source $far "clkcopy_$copies" "clknet_copy_$copies"
   incr copies
 }
 utl::info FLW 965 "$copies leaf nets split for clock slew"

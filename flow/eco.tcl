@@ -235,25 +235,13 @@ foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Find a place just outside a macro beside one of its pins, or the pin itself for a cell
-proc beside_pin {iterm} {
+# beside_pin and copy_clock_driver
+source [file join [file dirname [info script]] clock_edit.tcl]
+
+# The place beside a pin in microns
+proc beside_pin_um {iterm} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set inst [$iterm getInst]
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  if {[[$inst getMaster] isBlock]} {
-    set macro [$inst getBBox]
-    set offset [expr {6 * $dbu}]
-    set gaps [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
-      [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
-    switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
-      west {set x [expr {[$macro xMin] - $offset}]}
-      east {set x [expr {[$macro xMax] + $offset}]}
-      south {set y [expr {[$macro yMin] - $offset}]}
-      north {set y [expr {[$macro yMax] + $offset}]}
-    }
-  }
+  lassign [beside_pin $iterm] x y
   return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
@@ -319,23 +307,7 @@ foreach entry [clock_slew_violators] {
   set source_position [lindex [$source getLocation] $axis]
   set middle [expr {([lindex $low end 0] + [lindex $high 0 0]) / 2}]
   set far [expr {$source_position >= $middle ? $low : $high}]
-  set copy [odb::dbInst_create $block [$source getMaster] "eco_clkcopy_$copies"]
-  set copy_net [odb::dbNet_create $block "eco_clknet_copy_$copies"]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$source findITerm A] getNet]
-  [$copy findITerm X] connect $copy_net
-  set sum_x 0
-  set sum_y 0
-  foreach item $far {
-    set load [lindex $item 1]
-    $load disconnect
-    $load connect $copy_net
-    lassign [[$load getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $copy setPlacementStatus PLACED
+  set copy [copy_clock_driver $source $far "eco_clkcopy_$copies" "eco_clknet_copy_$copies"]
   lappend split_nets [$net getName]
   puts "eco: [$net getName] split at a gap of [expr {$widest / double($dbu)}] um, [llength $far] of [llength $loads] registers on [$copy getName]"
   incr copies
@@ -358,7 +330,7 @@ foreach entry [concat [limit_violators slow -max_slew -max_capacitance] [limit_v
 set buffered 0
 dict for {net_name entry} $over {
   set driver [[$block findNet $net_name] getFirstOutput]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -location [beside_pin $driver] \
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -location [beside_pin_um $driver] \
     -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
   puts "eco: $net_name buffered at [[$driver getInst] getName]/[[$driver getMTerm] getName] for [lindex $entry 1] [lindex $entry 2] against [lindex $entry 3]"
   incr buffered
@@ -382,8 +354,8 @@ foreach line [split [read $report] "\n"] {
     set net_name ""
     continue
   }
-  lassign [beside_pin [$net getFirstOutput]] driver_x driver_y
-  lassign [beside_pin $load] load_x load_y
+  lassign [beside_pin_um [$net getFirstOutput]] driver_x driver_y
+  lassign [beside_pin_um $load] load_x load_y
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $net_name] -load_pins [get_pins $inst_name/$pin_name] \
     -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
     -buffer_name eco_antenna_$split -net_name eco_antenna_net_$split

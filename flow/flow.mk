@@ -29,7 +29,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/sdc.key flow/floorplan.tcl flow/scan_repl
 FLOW_FLOORPLAN_SECTIONS = Floorplan|Routing
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.key flow/scan_stitch.tcl flow/capture_place.tcl flow/pins.tcl flow/supplies.tcl
 FLOW_PLACE_SECTIONS = Placement
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.key flow/cts_prepare.tcl flow/cts_repair.tcl
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.key flow/cts_prepare.tcl flow/cts_repair.tcl flow/clock_edit.tcl
 FLOW_CTS_SECTIONS = Clock tree
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.key flow/global_route.tcl flow/antennas.tcl
 FLOW_GRT_SECTIONS = Global route
@@ -37,7 +37,7 @@ FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.key
 FLOW_ROUTE_SECTIONS = Detailed route
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route.key
 FLOW_FINAL_SECTIONS = Finishing
-FLOW_ECO_INPUTS = $(FLOW_STAMPS)/final.key flow/eco.tcl
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/final.key flow/eco.tcl flow/clock_edit.tcl
 FLOW_ECO_SECTIONS = ECO
 
 # Rewrite a stage's key only when the content of its inputs changes

@@ -1,0 +1,47 @@
+# Procedures shared by the clock-tree repair (flow/cts_repair.tcl) and the ECO (flow/eco.tcl)
+
+# Find the place just outside a macro beside one of its pins, or the pin itself for a cell, in database units
+proc beside_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[[$inst getMaster] isBlock]} {
+    set macro [$inst getBBox]
+    set offset [expr {6 * $dbu}]
+    set gaps [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+      [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+    switch [lindex [lsort -stride 2 -integer -index 0 $gaps] 1] {
+      west {set x [expr {[$macro xMin] - $offset}]}
+      east {set x [expr {[$macro xMax] + $offset}]}
+      south {set y [expr {[$macro yMin] - $offset}]}
+      north {set y [expr {[$macro yMax] + $offset}]}
+    }
+  }
+  return [list $x $y]
+}
+
+# Copy a clock driver onto the same input net and move a group of its loads to the copy
+# The group is a list of {key iterm} pairs. The copy stands at the mean location of the group's cells.
+proc copy_clock_driver {source group inst_name net_name} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$source getMaster] $inst_name]
+  set copy_net [odb::dbNet_create $block $net_name]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$source findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach item $group {
+    set load [lindex $item 1]
+    $load disconnect
+    $load connect $copy_net
+    lassign [[$load getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  $copy setPlacementStatus PLACED
+  return $copy
+}
