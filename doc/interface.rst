@@ -131,5 +131,10 @@ new W, previous frame left a deferred row        the flush starts at once and th
                                                  reset, and one between those points to either.
 ``rst_reg_n`` during a register access           ``reg_ack`` drops at once. A write may or may not have been
                                                  made, always with its own address and data.
-both resets together                             as each alone; the calibration memories keep their contents
+both resets together                             as each alone; the calibration memories keep their contents.
+                                                 In ``scan_mode`` an access requested in the ``clk_reg``
+                                                 cycle in which both resets rise starts two cycles late,
+                                                 since the register port waits for the pixel reset's
+                                                 release to cross into ``clk_reg``: it takes six to eight
+                                                 cycles in place of four to six
 ================================================ ==============================================================

@@ -331,8 +331,14 @@ Both resets must be held low for at least 100 ns, two ``clk_reg`` periods,
 which lets each synchronizer see the reset in a clean sample. The pixel
 domain leaves reset at most 100 ns plus four ``clk_pix`` cycles after
 ``rst_pix_n`` rises, and the register port two ``clk_reg`` cycles after
-``rst_reg_n`` rises. In ``scan_mode`` every synchronizer is bypassed and
-the reset ports reach every register directly.
+``rst_reg_n`` rises. In ``scan_mode`` the reset synchronizers are bypassed
+and the reset ports reach every register directly. The level synchronizers
+are not bypassed, and one of them carries ``rst_pix_n`` into ``clk_reg``
+for the register port, so an access that starts in the ``clk_reg`` cycle in
+which both resets rise in ``scan_mode`` starts two cycles later, once
+that synchronizer has passed the release (seven cycles from ``reg_req`` to
+``reg_ack`` in the testbench's case of R07, where an access after the
+register port reset alone took five).
 
 Clock gating
 ------------
