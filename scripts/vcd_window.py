@@ -39,8 +39,15 @@ def main():
         return 1
 
     # Read the header and the time unit
+    # Real variables are left out: they belong to the testbench, never to a netlist pin, and OpenSTA's read_vcd
+    # stops with 'Error: stoll' at a real value change such as 'r0'.
     header = []
+    reals = set()
     for line in source:
+        fields = line.split()
+        if len(fields) >= 4 and fields[0] == "$var" and fields[1] == "real":
+            reals.add(fields[3])
+            continue
         header.append(line)
         if "$enddefinitions" in line:
             break
@@ -87,6 +94,8 @@ def main():
             value, code = change.split()
         else:
             value, code = change[0], change[1:]
+        if code in reals:
+            continue
         values[code] = value
         for window in windows:
             if window.handle is not None:
