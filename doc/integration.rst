@@ -55,16 +55,21 @@ register without a driver at the port. Give these arcs to your tree
 builder as the pin's insertion delay, so that your registers on the block's
 ports are clocked together with the block's registers.
 
-The R06 sign-off measured the mean arrival at the block's registers with a
-``sky130_fd_sc_hd__buf_4`` driving each clock port and the constraints'
-derates. These figures are the latest until the closing run:
+The R11 sign-off (commit cfd0661, the release database) measured the mean
+arrival at the block's registers with a ``sky130_fd_sc_hd__buf_4`` driving
+each clock port and the constraints' derates:
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``clk_pix``  4.32 ns    2.36 ns    1.56 ns
-``clk_reg``  1.38 ns    0.75 ns    0.50 ns
+``clk_pix``  3.94 ns    2.19 ns    1.46 ns
+``clk_reg``  1.13 ns    0.64 ns    0.44 ns
 ============ ========== ========== ==========
+
+Over every ``clk_pix`` sink, SRAM clock pins included, the arrivals of R11
+spread from 3.59 to 4.14 ns at the slow corner, 2.04 to 2.33 ns at the
+typical and 1.39 to 1.61 ns at the fast corner (``make clock-skew`` with
+the extracted parasitics, without the port driver).
 
 Port timing
 -----------
@@ -87,8 +92,8 @@ Ports                      Clock       Input delay, max    Output delay, max    
 
 Every input is driven by a ``sky130_fd_sc_hd__buf_4`` in these budgets.
 Every output comes straight from a flip-flop, and every input lands in a
-register after at most a few gates. In R06 the block's port registers lie
-within 0.27 ns of the mean arrival at the slow corner. In scan shift every
+register after at most a few gates. In R11 the block's port registers lie
+within 0.22 ns of the mean arrival at the slow corner. In scan shift every
 functional port has 5.0 ns each way on its clock, and ``scan_en`` has
 5.0 ns on both clocks. The resets are asynchronous and reach the block's
 registers within one ``clk_pix`` period. They have no hold requirement.
@@ -104,7 +109,7 @@ of their own. Feed every full strap of VDD and of VSS at both ends. Met5 is
 the top layer of the kit, and your met5 cannot cross the straps, so the
 ends are the only place where your grid can meet them.
 
-The R06 sign-off found a static drop of 0.05% on each rail with every met5
+The R11 sign-off found a static drop of 0.05% on each rail with every met5
 strap held at the supply along its whole length. The drop along the straps
 from their ends, which the specification estimates under Power grid, and
 your own grid's drop add to it. Together they must stay within the
@@ -113,7 +118,7 @@ the ends of the straps. Feeding a strap from one end only quadruples the
 drop along it. Run your drop analysis with the block's straps fed where
 your grid meets them, not along their length.
 
-Plan for 139.9 mW for each instance at the workload, the R06 estimate at the
+Plan for 137.3 mW for each instance at the workload, the R11 estimate at the
 typical corner. It counts each SRAM at its Liberty power plus the 8 mW that
 the specification's drop limit assigns to it.
 
@@ -161,7 +166,7 @@ Test
 
 The block has nine scan chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0
 to 7 shift on ``clk_pix`` and chain 8 on ``clk_reg``, and no chain mixes
-clocks. In R06 chains 0 to 7 hold 756 to 772 flip-flops and chain 8 holds
+clocks. In R11 chains 0 to 7 hold 759 to 769 flip-flops and chain 8 holds
 86, and no chain inverts.
 
 ================ ============ ============= ====================
@@ -187,8 +192,9 @@ SRAM timing estimate
 The SRAMs have a typical Liberty view only. The block's timing at the slow
 and fast corners takes it with a 10% derate, so every view that times the
 SRAM paths, and the power and drop figures above, are estimates. The read
-paths leave room for an SRAM slower than that view. In R06 the read data
-paths have 2.47 to 4.11 ns of setup slack at the slow corner, so they would
-tolerate 2.25 to 3.74 ns more clock-to-output than the typical view gives.
-Their hold slack at the fast corner is at least 6.56 ns. ``make
+paths leave room for an SRAM slower than that view. In R11 the read data
+paths have 2.14 to 4.50 ns of setup slack at the slow corner, so they would
+tolerate 1.94 to 4.09 ns more clock-to-output than the typical view gives
+(``u_mask`` the least, ``u_prev_slope_even`` the most). Their hold slack at
+the fast corner is at least 6.56 ns. ``make
 path-classes`` reports the worst path of each class on the final database.

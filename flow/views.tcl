@@ -68,6 +68,21 @@ if {$step eq "layout"} {
   if {![regsub {\n\s*LAYER met5 ;\n\s*RECT [^\n]*;(?=\n\s*END)} $lef "" lef]} {
     error "no met5 blockage found in $out/haro_hmu.lef"
   }
+
+  # Stretch each blockage to the outline
+  # The writer ends a blockage at the block's last shape, 5.2 um short of the north edge, which would let the chip's wires into the block's margin.
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set obs_start [string first "\n  OBS\n" $lef]
+  set obs_end [string first "\n  END\n" $lef $obs_start]
+  if {$obs_start < 0 || $obs_end < 0} {
+    error "no OBS section found in $out/haro_hmu.lef"
+  }
+  set obs [string range $lef $obs_start $obs_end]
+  regsub -all {RECT\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s*;} $obs $outline obs
+  set lef [string replace $lef $obs_start $obs_end $obs]
   set stream [open $out/haro_hmu.lef w]
   puts -nonewline $stream $lef
   close $stream

@@ -125,8 +125,32 @@ switch $kind {
     if {![regexp {\nEND haro_hmu\nEND LIBRARY\s*$} $text]} {
       fail "no END haro_hmu and END LIBRARY at the end, so the file is cut short"
     }
-    if {![regexp {\n\s*SIZE\s+[0-9.]+\s+BY\s+[0-9.]+\s*;} $text]} {
+    if {![regexp {\n\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;} $text -> width height]} {
       fail "no SIZE"
+    }
+    # Each routing layer of the block is blocked over the whole outline, so the chip's wires keep out of it
+    if {![regexp {\n\s*OBS\s*\n(.*?)\n\s*END\s*\n} $text -> obs]} {
+      fail "no OBS"
+    }
+    set covered {}
+    set layer ""
+    foreach line [split $obs "\n"] {
+      if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        continue
+      }
+      if {[regexp {^\s*RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;} $line -> x1 y1 x2 y2] &&
+          $x1 <= 0 && $y1 <= 0 && $x2 >= $width && $y2 >= $height} {
+        lappend covered $layer
+      }
+    }
+    set short {}
+    foreach routing {met1 met2 met3 met4} {
+      if {$routing ni $covered} {
+        lappend short $routing
+      }
+    }
+    if {[llength $short]} {
+      fail "the blockage on [join $short {, }] does not cover the $width by $height um outline"
     }
     set pins {}
     set name ""

@@ -83,9 +83,12 @@ selftest: $(IDLE_POWER_WORK)/load.vcd
 	$(EXPECT_FAILURE) views '^VIEW CHECK FAIL: liberty .*: [0-9]+ groups are not closed, so the file is cut short$$' \
 	  "tclsh tests/cases/truncate_view.tcl $(SELFTEST_VIEWS)/haro_hmu_slow.lib $(SELFTEST_WORK)/truncated_slow.lib && \
 	  tclsh scripts/check_views.tcl $(SELFTEST_VIEWS)/haro_hmu.v liberty $(SELFTEST_WORK)/truncated_slow.lib"
+	$(EXPECT_FAILURE) views-obs '^VIEW CHECK FAIL: lef .*: the blockage on met1, met2, met3, met4 does not cover the [0-9.]+ by [0-9.]+ um outline$$' \
+	  "tclsh tests/cases/short_obs.tcl $(SELFTEST_VIEWS)/haro_hmu.lef $(SELFTEST_WORK)/short_obs.lef && \
+	  tclsh scripts/check_views.tcl $(SELFTEST_VIEWS)/haro_hmu.v lef $(SELFTEST_WORK)/short_obs.lef"
 	@missed=$$(grep -c ' missed ' $(SELFTEST_WORK)/verdicts.txt); \
 	run=$$(wc -l < $(SELFTEST_WORK)/verdicts.txt); \
-	if [ "$$missed" -eq 0 ] && [ "$$run" -eq 8 ]; then \
+	if [ "$$missed" -eq 0 ] && [ "$$run" -eq 9 ]; then \
 	  echo "SELFTEST PASS: $$run checks failed on their bad inputs"; \
 	else \
 	  echo "SELFTEST FAIL: $$missed of $$run checks did not fail as expected"; exit 1; \
