@@ -20,4 +20,6 @@ R05   727abc1  routed, sign-off   +0.622 0.00   +0.047 0         0     384,450
 R06   ee78ccb  ECO, sign-off      +0.619 0.00   +0.051 0         0     384,860
 R07   fbaf963  bench and mutants
 R08   16f4f38  ECO, sign-off      +0.750 0.00   +0.050 0         0     376,816
+R09   b0ad5fc  ECO, stopped       +0.730        +0.049 0
+R10   702e959  ECO, sign-off      +1.104 0.00   +0.050 0         0     379,181
 ===== ======== ================== ====== ====== ====== ========= ===== ========
