@@ -183,6 +183,38 @@ foreach port {clk_pix clk_reg} {
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $port] -location [list $x $y] \
     -buffer_name clkbuf_port_$port -net_name ${port}_root
 }
+
+# Buffer each coarse clock gate at its output where the gated tree's root lies far away
+# The builder puts a gated tree's root buffer at the middle of its registers, so a gate near the clock root drives up to 1 mm of wire. With that load the gate's delay follows the wire estimate: in R11 the calibration gate took 1.02 ns at the tree stage and 0.79 ns routed, which put its tree 0.3 ns ahead of the others and the skew at 0.656 ns. A clkbuf_16 at the gate drives the wire with little change between estimate and extraction.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] gate_x gate_y
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      set far [expr {max($far, abs($x - $gate_x) + abs($y - $gate_y))}]
+    }
+  }
+  if {$far < 100 * $dbu} {
+    continue
+  }
+  # The buffer takes over the gate's old net, and the gate drives a new one to the buffer, named with a number appended.
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets [$net getName]] \
+    -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
+    -buffer_name clkbuf_gate_$gate_buffers -net_name clknet_gate_$gate_buffers]]
+  [[$buffer findITerm A] getNet] setSigType CLOCK
+  [[$buffer findITerm X] getNet] setSigType CLOCK
+  utl::info FLW 966 [format "%s buffered at its output, farthest load %.0f um" [$inst getName] [expr {$far / double($dbu)}]]
+  incr gate_buffers
+}
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -233,7 +265,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # Delay the leaf buffers whose registers the tree clocks earliest
-# The tree builder balances each gated tree's mean arrival, so the earliest leaves run well ahead of the latest. A small buffer ahead of each early leaf, in up to four rounds, brings the spread near 0.3 ns, which leaves routing some 0.2 ns before the 0.6 ns target.
+# The tree builder balances each gated tree's mean arrival, so the earliest leaves run well ahead of the latest. A small buffer ahead of each early leaf, in up to six rounds, brings the spread near 0.3 ns (the gates' output buffers above make the gated trees up to 0.8 ns early, and each round takes some 0.15 ns off), which leaves routing some 0.2 ns before the 0.6 ns target.
 proc leaf_arrivals {} {
   set arrivals {}
   foreach pin [all_registers -clock clk_pix -clock_pins] {
@@ -257,7 +289,7 @@ proc leaf_arrivals {} {
 set skew_target 0.3
 set delayed 0
 unset_timing_derate
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set arrivals [leaf_arrivals]
   set latest [dict get $arrivals ""]
   dict unset arrivals ""
