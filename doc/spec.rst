@@ -528,7 +528,15 @@ than 300 um from the pin, the copy moves one level up, beside the leaf's
 driver, and drives a buffer at the pin, because a long pin net broke the
 pin's antenna rule.
 
-The built tree is then repaired in three steps:
+The built tree is then repaired in four steps:
+
+- Each coarse gate whose tree root lies more than 100 um away gets a
+  ``sky130_fd_sc_hd__clkbuf_16`` at its output. The builder places a gated
+  tree's root buffer in the middle of its registers, up to 1 mm from the
+  gate, and a gate driving that wire has a delay that the placement
+  estimate puts too high (1.02 ns estimated against 0.79 ns routed for the
+  calibration gate in R11), which left the gated trees up to 0.3 ns early
+  after routing. This step came after release 1.0 (commit 9519a0b).
 
 - Registers on upper clock nets move to the nearest leaf below, since they
   would be clocked a level early on a net that spans the whole branch.
@@ -538,8 +546,8 @@ The built tree is then repaired in three steps:
   corner runs about 1.5 times the typical and routing adds to the estimate,
   so the bound at the slow corner is 0.18 ns.
 - The leaf buffers whose registers are clocked earliest get a
-  ``sky130_fd_sc_hd__clkbuf_2`` ahead of them, in up to four rounds, until
-  every leaf arrives within 0.3 ns of the latest. The tree builder balances
+  ``sky130_fd_sc_hd__clkbuf_2`` ahead of them, in up to six rounds (four
+  in release 1.0), until every leaf arrives within 0.3 ns of the latest. The tree builder balances
   only each tree's mean arrival, and the 0.3 ns leaves routing some margin
   under the 0.6 ns skew limit.
 
@@ -551,6 +559,7 @@ Tree stage                       Skew, slow / typical / fast  Insertion delay, s
 ================================ ============================ =========================
 R04, the earlier tree step       0.723 / 0.417 / 0.291 ns     4.48 to 5.20 ns
 R05 placement, the steps above   0.354 / 0.243 / 0.185 ns     4.18 to 4.54 ns
+R10, release 1.0                 0.299 / 0.215 / 0.170 ns     4.20 to 4.50 ns
 ================================ ============================ =========================
 
 The skew limit is judged on the routed block with extracted parasitics, by
