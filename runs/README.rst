@@ -6,8 +6,8 @@ corner in ns, hold is the worst hold slack at the fast corner in ns, and
 area is the standard-cell area in um2 without the SRAMs. From R05 on, the
 figures are the sign-off run's, with extracted parasitics, and DRC is the
 count of the sign-off deck. ``signoff.csv`` holds the figures of the last
-recorded sign-off run. R09 and R11 carry their ECO check's own
-figures, since neither reached a sign-off verdict.
+recorded sign-off run. R09, R11 and R12 carry their ECO check's own
+figures.
 
 ===== ======== ================== ====== ====== ====== ========= ===== ========
 Run   Commit   Stage reached      WNS    TNS    Hold   Overflow  DRC   Area
@@ -24,4 +24,5 @@ R08   16f4f38  ECO, sign-off      +0.750 0.00   +0.050 0         0     376,816
 R09   b0ad5fc  ECO, stopped       +0.730        +0.049 0
 R10   702e959  ECO, sign-off      +1.104 0.00   +0.050 0         0     379,181
 R11   cfd0661  ECO, skew miss     +0.445        +0.051 0
+R12   9519a0b  ECO, skew miss     +0.515        +0.051 0
 ===== ======== ================== ====== ====== ====== ========= ===== ========

@@ -337,3 +337,35 @@ configuration freezes nothing), ``rebuilt`` (no committed view is listed),
 planted fault is listed).
 
 Release 1.0 is commit f9c7ed2, tagged ``v1.0``.
+
+R12 (9519a0b)
+-------------
+
+R12 was ``make signoff`` from an empty build folder in a fresh clone of
+9519a0b, with the gate output buffers. Its tree step buffered all eight
+coarse gates (farthest loads 230 to 1,023 um) and reached a spread of
+0.299 ns in five rounds. Global route had no overflow. The ECO then took
+two repair rounds::
+
+    eco: setup WNS 0.516 ns, hold worst 0.011 ns, 106 slew or capacitance, 3 clock slew, 0 antenna violations, clk_pix skew 0.466 ns
+    eco: clknet_leaf_15_g_front\[1\].u_front.gated_clk split at a gap of 434.24 um, 1 of 3 registers on eco_clkcopy_0
+    eco: net5526 buffered at place5536/X for slew 1.42 against 1.00
+    eco: 129 nets to route again
+    eco: setup WNS 0.512 ns, hold worst -0.095 ns, 0 slew or capacitance, 0 clock slew, 0 antenna violations, clk_pix skew 0.783 ns
+    eco: 6 nets to route again
+    eco: setup WNS 0.515 ns, hold worst 0.051 ns, 0 slew or capacitance, 0 clock slew, 0 antenna violations, clk_pix skew 0.783 ns
+
+The 106 slew misses were one net, ``u_prev_phase.u_macro/web0`` with its
+antenna diodes. The clock-slew split of a three-register leaf of lane 1's
+front half made the skew worse: on the final block, read as the project's
+check reads it, the sinks arrive from 3.744 to 4.526 ns at the slow corner
+(0.782 ns), and the three registers of that leaf (``right[1]``, ``top[0]``
+and ``flags[0][6]`` of ``g_front[1].u_front``) are the three latest, at
+4.47 to 4.53 ns. Without them the other 6,117 sinks spread over 0.519 ns,
+against 0.656 ns in R11, so the gate output buffers did what they were for,
+and the ECO's split is now the cause of the miss. Why the split delayed
+both halves of the leaf by some 0.25 ns was not traced in this session.
+That leaf's registers lay 434 um apart and the tree step had left them on
+one leaf. Splitting such a leaf in the tree stage, at the widest gap as the
+ECO does, would let the leaf-delay rounds balance both halves before
+routing; that change was not made in this session.
