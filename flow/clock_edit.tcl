@@ -45,3 +45,31 @@ proc copy_clock_driver {source group inst_name net_name} {
   $copy setPlacementStatus PLACED
   return $copy
 }
+
+# Cut a driver's clock loads at the widest gap along the longer side of their spread
+# Returns the gap in database units and the group farther from the driver, as {key iterm} pairs for copy_clock_driver.
+proc widest_gap_group {source loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 0 [lmap load $loads {list [lindex [[$load getInst] getLocation] $axis] $load}]]
+  set cut 1
+  set widest -1
+  for {set index 1} {$index < [llength $sorted]} {incr index} {
+    set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $index
+    }
+  }
+  set low [lrange $sorted 0 [expr {$cut - 1}]]
+  set high [lrange $sorted $cut end]
+  set source_position [lindex [$source getLocation] $axis]
+  set middle [expr {([lindex $low end 0] + [lindex $high 0 0]) / 2}]
+  return [list $widest [expr {$source_position >= $middle ? $low : $high}]]
+}

@@ -235,7 +235,7 @@ foreach inst [$block getInsts] {
   dict set before_masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# beside_pin and copy_clock_driver
+# beside_pin, copy_clock_driver and widest_gap_group
 source [file join [file dirname [info script]] clock_edit.tcl]
 
 # The place beside a pin in microns
@@ -284,29 +284,7 @@ foreach entry [clock_slew_violators] {
   if {[llength $loads] < 2} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index 0 [lmap load $loads {list [lindex [[$load getInst] getLocation] $axis] $load}]]
-  set cut 1
-  set widest -1
-  for {set index 1} {$index < [llength $sorted]} {incr index} {
-    set gap [expr {[lindex $sorted $index 0] - [lindex $sorted [expr {$index - 1}] 0]}]
-    if {$gap > $widest} {
-      set widest $gap
-      set cut $index
-    }
-  }
-  set low [lrange $sorted 0 [expr {$cut - 1}]]
-  set high [lrange $sorted $cut end]
-  set source_position [lindex [$source getLocation] $axis]
-  set middle [expr {([lindex $low end 0] + [lindex $high 0 0]) / 2}]
-  set far [expr {$source_position >= $middle ? $low : $high}]
+  lassign [widest_gap_group $source $loads] widest far
   set copy [copy_clock_driver $source $far "eco_clkcopy_$copies" "eco_clknet_copy_$copies"]
   lappend split_nets [$net getName]
   puts "eco: [$net getName] split at a gap of [expr {$widest / double($dbu)}] um, [llength $far] of [llength $loads] registers on [$copy getName]"
