@@ -540,16 +540,13 @@ The built tree is then repaired in four steps:
 
 - Registers on upper clock nets move to the nearest leaf below, since they
   would be clocked a level early on a net that spans the whole branch.
-- A leaf net with a clock pin slower than 0.18 ns at the placement
-  estimate, or with a gap of over 200 um between its registers, is split
-  at the widest gap, and a copy of its driver takes the group farther from
-  the driver. Sign-off allows 0.15 ns at the typical corner. The slow
-  corner runs about 1.5 times the typical and routing adds to the
-  estimate, so the bound at the slow corner is 0.18 ns. The builder
-  clusters a leaf within some 60 um, so a wider gap means two groups on
-  one leaf, which in R12 broke the clock pin slew only after routing.
-  Release 1.0 split only slow leaves of four or more registers, by
-  distance from the driver; the gap rule came in commit bb3f705.
+- A leaf net with a clock pin slower than 0.18 ns at the placement estimate
+  is split, and a copy of its driver takes the farther half of its
+  registers. Sign-off allows 0.15 ns at the typical corner. The slow
+  corner runs about 1.5 times the typical and routing adds to the estimate,
+  so the bound at the slow corner is 0.18 ns. Splitting at the widest gap
+  between the registers, with the copy at the far group, was tried in R13
+  and lengthened the upper clock nets, which made their other leaves late.
 - The leaf buffers whose registers are clocked earliest get a
   ``sky130_fd_sc_hd__clkbuf_2`` ahead of them, in up to six rounds (four
   in release 1.0), until every leaf arrives within 0.3 ns of the latest. The tree builder balances

@@ -68,7 +68,7 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# beside_pin, copy_clock_driver and widest_gap_group
+# beside_pin and copy_clock_driver
 source [file join [file dirname [info script]] clock_edit.tcl]
 
 # Move register clock pins from upper clock nets to the nearest leaf below
@@ -219,8 +219,9 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Split each leaf net whose clock pins are slow or whose registers stand in two groups, at the widest gap between them
-# Sign-off holds clock pins to 0.15 ns at the typical corner. The slow corner here runs about 1.5 times the typical and routing adds to the estimate, so 0.18 ns is the bound. The builder clusters a leaf's registers within some 60 um, so a gap over 200 um means two groups on one leaf: in R12 such a leaf of three registers, 434 um apart, broke the clock pin slew only after routing, and the ECO's split then left its registers 0.25 ns late. A copy of the driver, on the same input net, takes the group farther from the driver, and the leaf-delay rounds below balance both.
+# Copy the driver of each leaf net whose clock pins are slow, and give the copy the far half of its registers
+# Sign-off holds clock pins to 0.15 ns at the typical corner. The slow corner here runs about 1.5 times the typical and routing adds to the estimate, so 0.18 ns is the bound.
+# Splitting at the widest gap instead (widest_gap_group, as the ECO does) was tried in R13: each copy, placed at its far group and fed from the leaf's input net, lengthened that upper net by up to 881 um and made every leaf under it late (latest arrival 4.745 ns at the tree stage, against 4.504 in R12), and six delay rounds left 0.375 ns. The copy needs to stand near its source before that rule can serve here.
 set copies 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
@@ -228,7 +229,7 @@ foreach net [$block getNets] {
   }
   set source [[$net getFirstOutput] getInst]
   lassign [clock_loads $net] buffers registers
-  if {![is_clock_buffer $source] || [llength $buffers] || [llength $registers] < 2} {
+  if {![is_clock_buffer $source] || [llength $buffers] || [llength $registers] < 4} {
     continue
   }
   set slow 0
@@ -239,16 +240,27 @@ foreach net [$block getNets] {
       break
     }
   }
-  lassign [widest_gap_group $source $registers] widest far
-  if {!$slow && $widest <= 200 * $dbu} {
+  if {!$slow} {
     continue
   }
+  set xs {}
+  set ys {}
+  foreach load $registers {
+    lassign [[$load getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set source_position [lindex [$source getLocation] $axis]
+  set sorted {}
+  foreach load $registers {
+    lappend sorted [list [expr {abs([lindex [[$load getInst] getLocation] $axis] - $source_position)}] $load]
+  }
+  set far [lrange [lsort -integer -index 0 $sorted] [expr {[llength $sorted] / 2}] end]
   copy_clock_driver $source $far "clkcopy_$copies" "clknet_copy_$copies"
-  utl::info FLW 967 [format "%s split at a gap of %.0f um, %d of %d registers on clkcopy_%d%s" [$net getName] \
-    [expr {$widest / double($dbu)}] [llength $far] [llength $registers] $copies [expr {$slow ? ", slow clock pin" : ""}]]
   incr copies
 }
-utl::info FLW 965 "$copies leaf nets split for clock slew or a wide gap"
+utl::info FLW 965 "$copies leaf nets split for clock slew"
 global_connect
 detailed_placement
 estimate_parasitics -placement

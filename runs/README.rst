@@ -25,4 +25,5 @@ R09   b0ad5fc  ECO, stopped       +0.730        +0.049 0
 R10   702e959  ECO, sign-off      +1.104 0.00   +0.050 0         0     379,181
 R11   cfd0661  ECO, skew miss     +0.445        +0.051 0
 R12   9519a0b  ECO, skew miss     +0.515        +0.051 0
+R13   bb3f705  clock tree, stopped
 ===== ======== ================== ====== ====== ====== ========= ===== ========

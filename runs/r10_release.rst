@@ -369,3 +369,28 @@ That leaf's registers lay 434 um apart and the tree step had left them on
 one leaf. Splitting such a leaf in the tree stage, at the widest gap as the
 ECO does, would let the leaf-delay rounds balance both halves before
 routing; that change was not made in this session.
+
+R13 (bb3f705), stopped at the tree stage
+----------------------------------------
+
+R13 was ``make signoff`` from empty at bb3f705, whose tree step split every
+leaf with a slow clock pin or a gap of over 200 um between its registers at
+the widest gap, as the ECO does. It split 16 leaf nets, among them::
+
+    [INFO FLW-0967] clknet_leaf_49_clk_pix_regs split at a gap of 881 um, 1 of 3 registers on clkcopy_0, slow clock pin
+    [INFO FLW-0967] clknet_leaf_13_g_front\[1\].u_front.gated_clk split at a gap of 665 um, 1 of 2 registers on clkcopy_4, slow clock pin
+
+and the leaf-delay rounds did not converge::
+
+    [INFO FLW-0963] Round 0: leaf spread 1.162 ns, 648 early leaf buffers delayed, latest arrival 4.745 ns
+    [INFO FLW-0963] Round 5: leaf spread 0.375 ns, 16 early leaf buffers delayed, latest arrival 4.745 ns
+
+The latest sinks (``u_output.entry_marks[1]``, ``hgt_out_lane_valid[0]_q``,
+``u_input.idle_count``) arrived at 4.745 ns, against 4.504 ns in R12. Each
+copy is fed from the leaf's input net and stands at its far group, so that
+upper net grows by up to 881 um and every leaf under it is clocked later,
+the same mechanism that made R12's ECO split late. The run was stopped in
+global route, and the tree step went back to the split of release 1.0
+(9519a0b's behaviour); the widest-gap rule stays in ``flow/clock_edit.tcl``
+for the ECO. A copy that stands near its source and drives the long wire
+itself has not been tried.
