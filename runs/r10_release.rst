@@ -367,8 +367,17 @@ and the ECO's split is now the cause of the miss. Why the split delayed
 both halves of the leaf by some 0.25 ns was not traced in this session.
 That leaf's registers lay 434 um apart and the tree step had left them on
 one leaf. Splitting such a leaf in the tree stage, at the widest gap as the
-ECO does, would let the leaf-delay rounds balance both halves before
-routing; that change was not made in this session.
+ECO does, was tried next in R13 (below).
+
+R12's ``make signoff`` went on to its end in 92 minutes (02:39 to 04:11)
+and failed on the own skew check alone::
+
+    CLOCK SKEW FAIL: slow skew 0.782 ns over 0.6 ns
+    IDLE POWER PASS (11.0%), SELFTEST PASS: 9 checks failed on their bad inputs
+    SIGNOFF PASS haro_hmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off itself holds no ``clk_pix`` skew limit of 0.6 ns; that target is
+the specification's, and only the project's check judges it.
 
 R13 (bb3f705), stopped at the tree stage
 ----------------------------------------
@@ -390,7 +399,7 @@ The latest sinks (``u_output.entry_marks[1]``, ``hgt_out_lane_valid[0]_q``,
 copy is fed from the leaf's input net and stands at its far group, so that
 upper net grows by up to 881 um and every leaf under it is clocked later,
 the same mechanism that made R12's ECO split late. The run was stopped in
-global route, and the tree step went back to the split of release 1.0
+detailed route, and the tree step went back to the split of release 1.0
 (9519a0b's behaviour); the widest-gap rule stays in ``flow/clock_edit.tcl``
 for the ECO. A copy that stands near its source and drives the long wire
 itself has not been tried.
