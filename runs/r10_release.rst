@@ -376,8 +376,9 @@ and failed on the own skew check alone::
     IDLE POWER PASS (11.0%), SELFTEST PASS: 9 checks failed on their bad inputs
     SIGNOFF PASS haro_hmu: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Sign-off itself holds no ``clk_pix`` skew limit of 0.6 ns; that target is
-the specification's, and only the project's check judges it.
+Sign-off reported the same skew (``clock_skew_ns`` 0.782) but holds no
+limit on it; the 0.6 ns target is the specification's, and the project's
+check judges it.
 
 R13 (bb3f705), stopped at the tree stage
 ----------------------------------------
