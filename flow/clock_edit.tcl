@@ -46,17 +46,22 @@ proc copy_clock_driver {source group inst_name net_name} {
   return $copy
 }
 
-# Cut a driver's clock loads at the widest gap along the longer side of their spread
-# Returns the gap in database units and the group farther from the driver, as {key iterm} pairs for copy_clock_driver.
-proc widest_gap_group {source loads} {
+# The axis, 0 for x and 1 for y, along which a set of pins' cells spread the most
+proc longer_axis {iterms} {
   set xs {}
   set ys {}
-  foreach load $loads {
-    lassign [[$load getInst] getLocation] x y
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
     lappend xs $x
     lappend ys $y
   }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+}
+
+# Cut a driver's clock loads at the widest gap along the longer side of their spread
+# Returns the gap in database units and the group farther from the driver, as {key iterm} pairs for copy_clock_driver.
+proc widest_gap_group {source loads} {
+  set axis [longer_axis $loads]
   set sorted [lsort -integer -index 0 [lmap load $loads {list [lindex [[$load getInst] getLocation] $axis] $load}]]
   set cut 1
   set widest -1

@@ -68,7 +68,7 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
-# beside_pin and copy_clock_driver
+# beside_pin, copy_clock_driver and longer_axis
 source [file join [file dirname [info script]] clock_edit.tcl]
 
 # Move register clock pins from upper clock nets to the nearest leaf below
@@ -243,14 +243,7 @@ foreach net [$block getNets] {
   if {!$slow} {
     continue
   }
-  set xs {}
-  set ys {}
-  foreach load $registers {
-    lassign [[$load getInst] getLocation] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set axis [longer_axis $registers]
   set source_position [lindex [$source getLocation] $axis]
   set sorted {}
   foreach load $registers {
