@@ -364,7 +364,7 @@ and ``flags[0][6]`` of ``g_front[1].u_front``) are the three latest, at
 4.47 to 4.53 ns. Without them the other 6,117 sinks spread over 0.519 ns,
 against 0.656 ns in R11, so the gate output buffers did what they were for,
 and the ECO's split is now the cause of the miss. Why the split delayed
-both halves of the leaf by some 0.25 ns was not traced in this session.
+both halves of the leaf by some 0.25 ns was not traced further.
 That leaf's registers lay 434 um apart and the tree step had left them on
 one leaf. Splitting such a leaf in the tree stage, at the widest gap as the
 ECO does, was tried next in R13 (below).
