@@ -39,7 +39,9 @@ delete t:\$print
 opt -purge
 
 # Name each flip-flop after the register it holds, then release the kept names so dead registers go
+# splitnets orders the new bit wires differently from run to run, and ABC followed that order, so one RTL gave 38,847 to 39,062 cells. sort puts the design back in name order.
 splitnets
+sort
 yosys rename -wire -move-to-cell -suffix _q t:\$_*DFF*
 setattr -unset keep w:*
 opt_clean -purge
@@ -75,6 +77,7 @@ opt
 setundef -zero
 abc {*}$abc_args
 splitnets
+sort
 opt_clean -purge
 
 # Tie constants and buffer feedthroughs
