@@ -23,8 +23,8 @@ proc beside_pin {iterm} {
 }
 
 # Copy a clock driver onto the same input net and move a group of its loads to the copy
-# The group is a list of {key iterm} pairs. The copy stands at the mean location of the group's cells.
-proc copy_clock_driver {source group inst_name net_name} {
+# The group is a list of {key iterm} pairs. The copy stands at the mean location of the group's cells, or with place "source" beside the driver, where it adds no wire to the input net.
+proc copy_clock_driver {source group inst_name net_name {place group}} {
   set block [ord::get_db_block]
   set copy [odb::dbInst_create $block [$source getMaster] $inst_name]
   set copy_net [odb::dbNet_create $block $net_name]
@@ -41,7 +41,11 @@ proc copy_clock_driver {source group inst_name net_name} {
     incr sum_x $x
     incr sum_y $y
   }
-  $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  if {$place eq "source"} {
+    $copy setLocation {*}[$source getLocation]
+  } else {
+    $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+  }
   $copy setPlacementStatus PLACED
   return $copy
 }

@@ -262,6 +262,7 @@ global_route -start_incremental
 
 # Split each clock net with a slow clock pin at the widest gap between its registers
 # A copy of the driver, on the same input net, takes the group farther from the driver, so both groups keep their level in the tree. In R08 the tree step's split had left one register 560 um from its driver and two more 270 um the other way.
+# The copy stands beside the driver and drives the long wire itself. Placed at its far group in R12, it lengthened the input net by 434 um and made every leaf on that net 0.25 ns late (skew 0.782 ns); beside the driver the same split left 0.517 ns on R12's database.
 set copies 0
 set split_nets {}
 foreach entry [clock_slew_violators] {
@@ -285,7 +286,7 @@ foreach entry [clock_slew_violators] {
     continue
   }
   lassign [widest_gap_group $source $loads] widest far
-  set copy [copy_clock_driver $source $far "eco_clkcopy_$copies" "eco_clknet_copy_$copies"]
+  set copy [copy_clock_driver $source $far "eco_clkcopy_$copies" "eco_clknet_copy_$copies" source]
   lappend split_nets [$net getName]
   puts "eco: [$net getName] split at a gap of [expr {$widest / double($dbu)}] um, [llength $far] of [llength $loads] registers on [$copy getName]"
   incr copies
