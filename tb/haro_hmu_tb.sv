@@ -1951,6 +1951,13 @@ module haro_hmu_tb;
       fail($sformatf("the first access after rst_reg_n rose in scan mode took %0d clk_reg cycles",
                      reg_cycles));
     end
+
+    // The level synchronizer that carries rst_pix_n into clk_reg is not bypassed, so with both
+    // resets the same read starts two cycles later.
+    if (pixel && register && (reg_cycles < 6 || reg_cycles > 8)) begin
+      fail($sformatf("the first access after both resets rose in scan mode took %0d clk_reg cycles",
+                     reg_cycles));
+    end
     reg_expect(ID, RESET_VALUE[index_of(ID)]);
     reg_expect(SPECULAR, pixel ? RESET_VALUE[index_of(SPECULAR)] : 32'h0000_005A);
     reg_expect(CONFIDENCE, pixel ? RESET_VALUE[index_of(CONFIDENCE)] : 32'h0000_3377);
