@@ -86,8 +86,8 @@ First review
      - medium
      - The budget is 9.8 ns, derived in the specification, and the divider
        takes one or two quotient bits a stage as placed timing allows.
-     - Sign-off setup timing at the slow corner, +1.104 ns in R10, and the
-       divider stage class of ``make path-classes`` at +2.996 ns in R10.
+     - Sign-off setup timing at the slow corner, +0.741 ns in R14, and the
+       divider stage class of ``make path-classes`` at +2.878 ns in R14.
    * - DR-11
      - No cell meets the SRAMs' 0.04 ns input slew limit.
      - medium

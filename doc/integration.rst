@@ -6,9 +6,8 @@ with seven SRAMs and three lanes, closed at 80 MHz. Your chip places it four
 times, one instance for each stripe of the frame. The Haro-HMU
 specification gives its function and the Haro-HMU interface its ports and
 registers. This guide says how to place, feed, clock, time and test it.
-Every view and figure here comes from run R10 (commit 702e959), which is
-signed off and is release 1.0, with the views written again at the release
-commit.
+Every view and figure here comes from run R14 (commit 7863bf2), which was
+signed off from an empty build folder and is release 1.1.
 
 Views
 -----
@@ -56,20 +55,20 @@ register without a driver at the port. Give these arcs to your tree
 builder as the pin's insertion delay, so that your registers on the block's
 ports are clocked together with the block's registers.
 
-The R10 sign-off (commit 702e959, the release database) measured the mean
+The R14 sign-off (commit 7863bf2, the release database) measured the mean
 arrival at the block's registers with a ``sky130_fd_sc_hd__buf_4`` driving
 each clock port and the constraints' derates:
 
 ============ ========== ========== ==========
 Clock        Slow       Typical    Fast
 ============ ========== ========== ==========
-``clk_pix``  3.94 ns    2.19 ns    1.46 ns
-``clk_reg``  1.13 ns    0.64 ns    0.44 ns
+``clk_pix``  4.08 ns    2.27 ns    1.52 ns
+``clk_reg``  1.06 ns    0.60 ns    0.41 ns
 ============ ========== ========== ==========
 
-Over every ``clk_pix`` sink, SRAM clock pins included, the arrivals of R10
-spread from 3.59 to 4.14 ns at the slow corner, 2.04 to 2.33 ns at the
-typical and 1.39 to 1.61 ns at the fast corner (``make clock-skew`` with
+Over every ``clk_pix`` sink, SRAM clock pins included, the arrivals of R14
+spread from 3.79 to 4.15 ns at the slow corner, 2.17 to 2.38 ns at the
+typical and 1.49 to 1.65 ns at the fast corner (``make clock-skew`` with
 the extracted parasitics, without the port driver).
 
 Port timing
@@ -93,8 +92,8 @@ Ports                      Clock       Input delay, max    Output delay, max    
 
 Every input is driven by a ``sky130_fd_sc_hd__buf_4`` in these budgets.
 Every output comes straight from a flip-flop, and every input lands in a
-register after at most a few gates. In R10 the block's port registers lie
-within 0.22 ns of the mean arrival at the slow corner. In scan shift every
+register after at most a few gates. In R14 the block's port registers lie
+within 0.19 ns of the mean arrival at the slow corner. In scan shift every
 functional port has 5.0 ns each way on its clock, and ``scan_en`` has
 5.0 ns on both clocks. The resets are asynchronous and reach the block's
 registers within one ``clk_pix`` period. They have no hold requirement.
@@ -110,7 +109,7 @@ of their own. Feed every full strap of VDD and of VSS at both ends. Met5 is
 the top layer of the kit, and your met5 cannot cross the straps, so the
 ends are the only place where your grid can meet them.
 
-The R10 sign-off found a static drop of 0.05% on each rail with every met5
+The R14 sign-off found a static drop of 0.05% on each rail with every met5
 strap held at the supply along its whole length. The drop along the straps
 from their ends, which the specification estimates under Power grid, and
 your own grid's drop add to it. Together they must stay within the
@@ -119,7 +118,7 @@ the ends of the straps. Feeding a strap from one end only quadruples the
 drop along it. Run your drop analysis with the block's straps fed where
 your grid meets them, not along their length.
 
-Plan for 137.3 mW for each instance at the workload, the R10 estimate at the
+Plan for 138.3 mW for each instance at the workload, the R14 estimate at the
 typical corner. It counts each SRAM at its Liberty power plus the 8 mW that
 the specification's drop limit assigns to it.
 
@@ -167,7 +166,7 @@ Test
 
 The block has nine scan chains, ``scan_in[n]`` to ``scan_out[n]``. Chains 0
 to 7 shift on ``clk_pix`` and chain 8 on ``clk_reg``, and no chain mixes
-clocks. In R10 chains 0 to 7 hold 759 to 769 flip-flops and chain 8 holds
+clocks. In R14 chains 0 to 7 hold 756 to 772 flip-flops and chain 8 holds
 86, and no chain inverts.
 
 ================ ============ ============= ====================
@@ -193,9 +192,9 @@ SRAM timing estimate
 The SRAMs have a typical Liberty view only. The block's timing at the slow
 and fast corners takes it with a 10% derate, so every view that times the
 SRAM paths, and the power and drop figures above, are estimates. The read
-paths leave room for an SRAM slower than that view. In R10 the read data
-paths have 2.14 to 4.50 ns of setup slack at the slow corner, so they would
-tolerate 1.94 to 4.09 ns more clock-to-output than the typical view gives
-(``u_mask`` the least, ``u_prev_slope_even`` the most). Their hold slack at
-the fast corner is at least 6.56 ns. ``make
+paths leave room for an SRAM slower than that view. In R14 the read data
+paths have 1.48 to 4.67 ns of setup slack at the slow corner, so they would
+tolerate 1.34 to 4.24 ns more clock-to-output than the typical view gives
+(``u_cal_gain`` the least, ``u_prev_phase`` the most). Their hold slack at
+the fast corner is at least 6.59 ns. ``make
 path-classes`` reports the worst path of each class on the final database.

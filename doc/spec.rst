@@ -562,7 +562,13 @@ Tree stage                       Skew, slow / typical / fast  Insertion delay, s
 R04, the earlier tree step       0.723 / 0.417 / 0.291 ns     4.48 to 5.20 ns
 R05 placement, the steps above   0.354 / 0.243 / 0.185 ns     4.18 to 4.54 ns
 R10, release 1.0                 0.299 / 0.215 / 0.170 ns     4.20 to 4.50 ns
+R14, release 1.1                 0.300 / 0.208 / 0.158 ns     4.27 to 4.57 ns
 ================================ ============================ =========================
 
 The skew limit is judged on the routed block with extracted parasitics, by
 ``make clock-skew`` at every corner, and the run records give each result.
+A leaf whose clock pin is still over the limit after routing is split by
+the ECO at the widest gap between its registers. The copy of its driver is
+placed beside the driver and drives the far group, so the net above keeps
+its length. With the copy placed at the far group instead, R12's split
+added 434 um to the net above and raised the skew from 0.47 to 0.78 ns.

@@ -4,16 +4,16 @@ haro_hmu,bench_idle_start_ns,95264.2
 haro_hmu,bench_load_end_ns,76031.2
 haro_hmu,bench_load_start_ns,44031.2
 haro_hmu,bench_mpixel_per_s,240
-haro_hmu,cell_area_um2,379181
+haro_hmu,cell_area_um2,383169
 haro_hmu,core_area_um2,4.75919e+06
 haro_hmu,die_area_um2,4.80679e+06
 haro_hmu,excepted_endpoints,2024
 haro_hmu,exceptions,10
-haro_hmu,hold_slack_ns,0.049771
+haro_hmu,hold_slack_ns,0.050203
 haro_hmu,max_delays_ns,12.5
 haro_hmu,period_ns,12.5
-haro_hmu,power_mw,137.252
-haro_hmu,setup_slack_ns,1.10436
-haro_hmu,synth_cells,38847
+haro_hmu,power_mw,138.253
+haro_hmu,setup_slack_ns,0.741498
+haro_hmu,synth_cells,39564
 haro_hmu,timed_endpoints,26444
-haro_hmu,wire_length_um,2.05659e+06
+haro_hmu,wire_length_um,2.11226e+06
