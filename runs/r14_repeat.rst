@@ -1,5 +1,5 @@
-R14 and R15: one netlist from one RTL, and the ECO's clock split
-================================================================
+R14 and R15: one netlist from one RTL, the ECO's clock split, and release 1.1
+=============================================================================
 
 R10 and R11 had the same stage inputs, yet their global placements
 differed, and R11 and R12 then missed the 0.6 ns ``clk_pix`` skew target
@@ -217,8 +217,48 @@ time it was written. Neither difference was traced further, and neither
 reached the final DEF. A run from empty at one commit now repeats at 8
 threads.
 
+Release run
+-----------
+
+Release 1.1 is R14's database at commit f5da015, which changed only
+documents after 7863bf2. In R14's clone, checked out at f5da015 with the
+lock beside it, ``signoff run signoff/haro_hmu.toml --release --out
+build/signoff/release -j 8`` took 19.5 minutes (07:05 to 07:24) and
+ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS haro_hmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its notes, each once, say what the sign-off did not check or took as
+given::
+
+    note: compared only with scan_en = 0, scan_mode = 0
+    note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+    note: mode shift only shifts scan chains, and was not searched
+    note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+    note: listed with a reason, and not verified: other/rst_pix_n
+    note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    note: 153 listed macro pins are held to the SDC's limits in place of their own
+    note: paths that touch sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 are estimates: the timing views are typical only
+    note: timed by set_max_delay alone, with no port budget: rst_pix_n, rst_reg_n
+    note: 1 points in constant functions, or in code that constants switch off, are not counted
+    note: activity comes from a run without cell delays, so glitch power is left out
+    note: activity is counted from 44031.2 to 76031.2 ns of the run's 99517.4
+    note: the power of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_sram_1kbyte_1rw1r_8x1024_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+    note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    note: static, with ideal supplies: VDD over its 66 pin shapes on met5; VSS over its 70 pin shapes on met5
+    note: survivor 9 (all): rtl/hmu_config.sv:45: u_config.access_done stuck at 0 in '!access_done', in the logic of u_config.answer
+    note: survivor 22 (all): rtl/hmu_row_store.sv:185: u_row_store.even_read_done is never reset
+    note: survivor 23 (all): rtl/hmu_lane_back.sv:36: g_back[1].u_back.valid[4] inverted in 'busy | valid[stage]', in the logic of g_back[1].u_back.busy
+    note: survivor 29 (all): rtl/hmu_calibration.sv:82: u_calibration.access_capture is never reset
+    note: survivor 95 (control): rtl/hmu_lane_back.sv:36: 'busy | valid[stage]' stuck at 1, in the logic of g_back[1].u_back.busy
+    note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+    note: density was not checked
+
 Not run
 ~~~~~~~
 
-``signoff run --release`` was not part of either run. The R12 ECO
-database of the second section was not reported, streamed or signed off.
+The R12 ECO database of the second section was not reported, streamed or
+signed off. R15's database had no release run.
