@@ -241,7 +241,9 @@ R11 was ``make signoff`` from an empty build folder in a fresh clone of
 cfd0661, whose stage inputs equal R10's. It did not repeat R10: global
 placement already differed at iteration 386 (HPWL 1,734,290,686 against
 1,747,217,272), so the runs are not repeatable from one clone to another at
-a fixed thread count and seed. Its tree step split 10 leaf nets and ended
+a fixed thread count and seed. The netlists already differed, since
+``splitnets`` in synthesis ordered its wires differently from run to run
+(found later and fixed in 691fbff, runs/r14_repeat.rst). Its tree step split 10 leaf nets and ended
 at a spread of 0.301 ns, and its ECO took one round::
 
     eco: setup WNS 0.444 ns, hold worst -0.005 ns, 10 slew or capacitance, 0 clock slew, 0 antenna violations, clk_pix skew 0.575 ns
