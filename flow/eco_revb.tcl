@@ -126,14 +126,18 @@ proc move_pin {inst_name pin net_name} {
     lappend touched [$old getName]
   }
   $iterm connect $net
-  lappend touched $net_name
+  lappend ::gained $net_name
   foreach candidate $held {
     $candidate setDoNotTouch 1
   }
 }
 
 # Apply the edits in order
+# A net that lost a pin is routed again whole, since its old wire would reach the pin it lost. A net that only gained
+# pins keeps its wire, with the jumpers that revision A's routing gave it, and the router adds the branches.
 set touched {}
+set ::gained {}
+set used_spares {}
 set used 0
 set tied 0
 set created 0
@@ -154,6 +158,7 @@ foreach line [split [read $edits] "\n"] {
         utl::error FLW 973 "ECO: [lindex $fields 1] is a [[$inst getMaster] getName], not a [lindex $fields 2]"
       }
       $inst setDoNotTouch 0
+      lappend used_spares [lindex $fields 1]
       incr used
     }
     connect {
@@ -170,22 +175,167 @@ foreach line [split [read $edits] "\n"] {
 }
 close $edits
 set touched [lsort -unique $touched]
-utl::info FLW 975 "ECO: $used spares used, $tied inputs of dead gates tied, $created nets created, [llength $touched] nets to route again"
-
-# Rip up the changed nets and route them again
-foreach name $touched {
-  set wire [[find_object Net $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+set kept 0
+foreach name [lsort -unique $::gained] {
+  if {[lsearch -exact $touched $name] < 0 && [[find_object Net $name] getWire] ne "NULL"} {
+    incr kept
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $out/revb_route_drc.rpt -or_seed 7 -verbose 1
+utl::info FLW 975 "ECO: $used spares used, $tied inputs of dead gates tied, $created nets created, [llength $touched] nets to route again, $kept nets keep their wires"
 
-# Report antenna violations, which only new routing could mend
-# Diodes would add cells to the base layers. Jumper-only repair inserted no jumper after detailed routing, and before it left 5,275 routing violations and a spare pin without access (DRT-1231).
-set antennas [check_antennas -report_file $out/revb_antennas.log]
-utl::info FLW 976 "ECO: $antennas antenna violations after routing"
+# Rip up the nets that lost a pin and route every changed net
+proc route_changed {nets} {
+  foreach name $nets {
+    set wire [[find_object Net $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::out/revb_route_drc.rpt -or_seed 7 -verbose 1
+}
+route_changed $touched
+
+# Mend each pin that breaks an antenna rule with free spares
+# Diodes would add cells to the base layers, and jumper-only repair inserted none after detailed routing and broke the routing before it.
+# On a net of the patch, the connection is split halfway, as revision A's own ECO does, at the free spare buf_1, or AND or OR with every input on the net, nearest the point halfway between the driver and the pin.
+# An old net is split only where no free spare stands within 20 um of the pin, since it would lose its wire and be routed again whole: otherwise the free spare with the most inputs there joins all its inputs to the net, which adds gate area to the piece that the pin sees, and its output stays open as before.
+set free_spares {}
+set spare_table [open $out/revb_spares.tsv]
+gets $spare_table
+while {[gets $spare_table line] >= 0} {
+  lassign [split $line "\t"] name master x y tie
+  if {[lsearch -exact $used_spares $name] < 0 && ![regexp {__sdf} $master]} {
+    lappend free_spares [list $name $x $y $master]
+  }
+}
+close $spare_table
+
+proc take_nearest {list_name x y pattern {within 1e9}} {
+  upvar #0 $list_name spares
+  set best -1
+  set best_distance 1e9
+  for {set index 0} {$index < [llength $spares]} {incr index} {
+    lassign [lindex $spares $index] name rx ry master
+    if {![regexp $pattern $master]} {
+      continue
+    }
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+  }
+  if {$best < 0 || $best_distance > $within} {
+    return {}
+  }
+  set taken [lindex $spares $best]
+  set spares [lreplace $spares $best $best]
+  return [list [lindex $taken 0] $best_distance]
+}
+
+proc load_pin {net load} {
+  # The spare with the most inputs within 20 um of the pin; with none there, the connection is split instead
+  lassign [pin_point $load] x y
+  set taken {}
+  foreach pattern {
+    {__(and|or)4_1$} {__(and|or|nand|nor)3_1$} {__(mux2|a21oi|o21ai)_1$} {__(and|or|nand|nor|xor|xnor)2_1$}
+  } {
+    set taken [take_nearest ::free_spares $x $y $pattern 20.0]
+    if {$taken ne {}} {
+      break
+    }
+  }
+  if {$taken eq {}} {
+    split_pin $net $load
+    return
+  }
+  lassign $taken name distance
+  set inst [find_object Inst $name]
+  $inst setDoNotTouch 0
+  set inputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      move_pin [plain $name] [[$iterm getMTerm] getName] [plain [$net getName]]
+      incr inputs
+    }
+  }
+  set load_name [plain [[$load getInst] getName]]
+  utl::info FLW 983 "ECO: [plain [$net getName]] gains $inputs inputs of $name ([[$inst getMaster] getName]) [format %.1f $distance] um from $load_name/[[$load getMTerm] getName]"
+}
+
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
+proc split_pin {net load} {
+  lassign [pin_point $load] x1 y1
+  set driver [$net getFirstOutput]
+  lassign [expr {$driver eq "NULL" ? [list $x1 $y1] : [pin_point $driver]}] x0 y0
+  lassign [take_nearest ::free_spares [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] {__(buf|and[234]|or[234])_1$}] \
+    name best_distance
+  if {$name eq ""} {
+    utl::error FLW 978 "ECO: no free spare repeater left for an antenna split"
+  }
+  set inst [find_object Inst $name]
+  $inst setDoNotTouch 0
+  set new_net "eco_antenna_net_$::antenna_splits"
+  odb::dbNet_create [ord::get_db_block] $new_net
+  incr ::antenna_splits
+  set pin_name [[$load getMTerm] getName]
+  set load_name [plain [[$load getInst] getName]]
+  move_pin $load_name $pin_name $new_net
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      move_pin [plain $name] [[$iterm getMTerm] getName] [plain [$net getName]]
+    } elseif {[$iterm isOutputSignal]} {
+      move_pin [plain $name] [[$iterm getMTerm] getName] $new_net
+    }
+  }
+  utl::info FLW 979 "ECO: [plain [$net getName]] split at $name ([[$inst getMaster] getName]) for $load_name/$pin_name, [format %.1f $best_distance] um from halfway"
+}
+
+set ::antenna_splits 0
+for {set round 1} {$round <= 4} {incr round} {
+  set antennas [check_antennas -report_file $out/revb_antennas_$round.log]
+  utl::info FLW 976 "ECO: $antennas antenna violations after routing, round $round"
+  if {!$antennas || $round == 4} {
+    break
+  }
+  set report [open $out/revb_antennas_$round.log]
+  set violating {}
+  set net_name ""
+  set pin ""
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net_name]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+) \(} $line -> pin]} {
+    } elseif {$pin ne "" && [string match *VIOLATED* $line]} {
+      dict set violating "$net_name $pin" 1
+    }
+  }
+  close $report
+  if {![dict size $violating]} {
+    utl::error FLW 980 "ECO: check_antennas counted $antennas violations but the report names no violated pin"
+  }
+  set touched {}
+  global_route -start_incremental
+  foreach key [dict keys $violating] {
+    lassign $key net_name pin
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name]} {
+      utl::error FLW 981 "ECO: antenna report names $net_name at $pin, which is not a pin of an instance"
+    }
+    set net [find_object Net [plain $net_name]]
+    set inst [find_object Inst [plain $inst_name]]
+    if {[string match eco_* [plain $net_name]]} {
+      split_pin $net [$inst findITerm $pin_name]
+    } else {
+      load_pin $net [$inst findITerm $pin_name]
+    }
+  }
+  route_changed [lsort -unique $touched]
+}
 
 # Fill again, check and write
 density_fill -rules $::env(HMU_BUILD)/fill_block.json

@@ -28,9 +28,15 @@ INVERTER = "sky130_fd_sc_hd__inv_1"
 DEFAULT_LIBERTY = "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
 SELF_TEST_FOLDER = os.path.join("tests", "cases", "eco_patch")
 SELF_TEST_CASES = (
-    ("flag", "pass", ("# point\tlane.flag_q", "# point\tlane.sel_q", "connect\tlane.sel_q\tD\tlane.a_q_q",
-                      "tie\t_6_\tA\tspare_a_lo", "tie\t_6_\tB\tspare_a_lo")),
-    ("parity", "fail", ("no free spare left of sky130_fd_sc_hd__",)),
+    ("flag", "flag", "pass", ("# point\tlane.flag_q", "# point\tlane.sel_q", "connect\tlane.sel_q\tD\tlane.a_q_q",
+                              "tie\t_6_\tA\tspare_a_lo", "tie\t_6_\tB\tspare_a_lo")),
+    # The same change with the second cluster 160 um further east and the flag's register at 400 um: the patch goes to
+    # the second cluster, and a spare AND in the first, with both inputs on the signal, repeats the NAND of the taps
+    # near it on its way there.
+    ("far", "flag", "pass", ("# point\tlane.flag_q", "use_spare\tspare_a_3\tsky130_fd_sc_hd__and2_1",
+                             "connect\tspare_a_3\tA\teco_net_2", "connect\tspare_a_3\tB\teco_net_2",
+                             "connect\tspare_b_2\tB\teco_net_3")),
+    ("parity", "parity", "fail", ("no free spare left of sky130_fd_sc_hd__",)),
 )
 
 
@@ -1212,7 +1218,8 @@ def map_patch(work, tag, plans, revised, library, spare_library, free):
         netlist = read_netlist(mapped, library, lambda message: None)
         used = Counter(master for master, _ in netlist.instances.values())
         shortage = sum(max(0, count - free[master]) for master, count in used.items())
-        area = sum(library.cells[master].area for master, _ in netlist.instances.values())
+        # Rounded, so that equal patches compare equal whatever the order of the sum
+        area = round(sum(library.cells[master].area for master, _ in netlist.instances.values()), 3)
         if best is None or (shortage, len(netlist.instances), area) < best[0]:
             best = ((shortage, len(netlist.instances), area), netlist)
     return best[1], cut_inputs, best[0]
@@ -1406,8 +1413,10 @@ def run(arguments, log):
 
     # Assign spares from the cut points toward the changed points
     clusters = clusters_of(spares)
-    assignment = assign_spares(gates, plans, base, places, log, spares)
-    worst = max((gate["distance"] for gate in gates), default=0.0)
+    assign_spares(gates, plans, base, places, log, spares)
+    gates, worst = place_patch(gates, plans, base, places, spares, library, log)
+    assignment = {gate["spare"].name: gate for gate in gates}
+    needed = Counter(gate["master"] for gate in gates)
 
     # Write the connections
     build_edits(edits, gates, plans, base, base_netlist, clusters, places)
@@ -1486,8 +1495,9 @@ def map_points(plans, candidates, revised, library, work, masters, free, log):
     for plan in plans:
         apart.update(plan["mapped"][0].instances[name][0] for name in plan["mapped"][0].instances)
     apart = (sum(max(0, count - free[master]) for master, count in apart.items()),
-             sum(plan["size"][1] for plan in plans), sum(plan["size"][2] for plan in plans))
-    if size <= apart:
+             sum(plan["size"][1] for plan in plans), round(sum(plan["size"][2] for plan in plans), 3))
+    # On a tie the points stay apart, so that each point's gates can be placed near its own taps
+    if size < apart:
         gates = resolve_mapping(mapped, cut_inputs, plans, library)
     else:
         size = apart
@@ -1596,6 +1606,10 @@ def resolve_mapping(mapped, cut_inputs, plans, library):
         gates.append(buffer)
         plan["driver"] = ("gate", buffer)
 
+    return order_gates(gates)
+
+
+def order_gates(gates):
     # Order gates from the cut points toward the points
     ordered = []
     placed = set()
@@ -1661,6 +1675,315 @@ def assign_spares(gates, plans, base, places, log, spares):
         log(f"  {gate['master'].split('__')[-1]:8} -> {spare.name} at ({spare.x:.1f}, {spare.y:.1f}),"
             f" {gate['distance']:.1f} um from ({x:.1f}, {y:.1f})")
     return assignment
+
+
+# Placement of the patch on the spares
+# No patch connection is left longer than its driver can reach at the slow corner within the 1 ns slew limit, with
+# 30% to spare: the reach is the load at which the slow Liberty's output transition (input slew 0.22 ns) reaches 1 ns,
+# times 0.7, less the pins, over 0.18 fF/um, which R16-B's routed patch nets extracted to (21 fF over 141 um, 80 fF
+# over 415 um). A _1 gate with a series stack at its output (a21oi_1 reaches 1 ns at 30 fF) gets 100 um, a _1 gate or
+# flip-flop with an output inverter about 250 um (and4_1 67 fF, dfxtp_1 65 fF), buf_1 (55 fF) 200 um, and stronger
+# drives more. A new load on an old net may add what the old driver's reach leaves beyond the old pins' spanning tree.
+# Longer connections get a chain of spare repeaters.
+STACKED = re.compile(r"__(a2|a3|a4|o2|o3|o4|nand|nor|xor|xnor)")
+REACH_BY_DRIVE = {"1": (100.0, 250.0), "2": (200.0, 450.0), "4": (400.0, 800.0)}
+UNKNOWN_REACH = 100.0
+HOP = 20.0
+REPEATER_HOPS = {f"sky130_fd_sc_hd__{name}": hop for name, hop in
+                 (("buf_1", 20.0), ("and2_1", 25.0), ("or2_1", 25.0), ("and3_1", 30.0), ("or3_1", 30.0),
+                  ("and4_1", 35.0), ("or4_1", 35.0))}
+SEARCH_PASSES = 40
+
+
+def manhattan(left, right):
+    return abs(left[0] - right[0]) + abs(left[1] - right[1])
+
+
+def tree_length(points):
+    # Length of the rectilinear spanning tree, which stands in for the routed length
+    if len(points) < 2:
+        return 0.0
+    reached = [points[0]]
+    distance = [manhattan(points[0], point) for point in points[1:]]
+    waiting = list(points[1:])
+    total = 0.0
+    while waiting:
+        index = min(range(len(waiting)), key=lambda item: distance[item])
+        total += distance[index]
+        point = waiting.pop(index)
+        distance.pop(index)
+        distance = [min(old, manhattan(point, other)) for old, other in zip(distance, waiting)]
+        reached.append(point)
+    return total
+
+
+def reach_of(master):
+    if master.endswith("__buf_1"):
+        return 200.0
+    match = re.search(r"_(\d+)$", master)
+    if not match or match.group(1) not in REACH_BY_DRIVE:
+        return UNKNOWN_REACH
+    stacked, buffered = REACH_BY_DRIVE[match.group(1)]
+    return stacked if STACKED.search(master) else buffered
+
+
+def over_reach(length, reach):
+    # Wire length, with each um beyond the reach counted twice and one buffer for each reach beyond it
+    return length + max(0.0, length - reach) + HOP * max(0, -int(-(length - reach) // max(reach, 10.0)))
+
+
+class PatchNets:
+    # The nets that the patch drives or taps, each with a driver point and its loads
+    # A patch gate's net is its spare and its loads; a tapped base net is its old pins, which are fixed, and the new loads,
+    # each counted from the nearest old pin.
+    def __init__(self, gates, plans, base, places):
+        self.fixed = {}
+        self.gate_loads = defaultdict(list)
+        self.base_loads = defaultdict(list)
+        self.touching = defaultdict(set)
+        moved = set()
+        for plan in plans:
+            for instance, pin in plan["sinks"]:
+                moved.add((instance, pin))
+            for pin in plan["high"]:
+                moved.add((plan["sinks"][0][0], pin))
+        for gate in gates:
+            for pin, source in gate["inputs"].items():
+                self.add_load(source, ("gate", gate, pin))
+        for plan in plans:
+            for instance, pin in plan["sinks"]:
+                if instance != "port":
+                    self.add_load(plan["driver"], ("fixed", location_of(places, instance), plan, instance, pin))
+            if plan.get("high_gate"):
+                instance = plan["sinks"][0][0]
+                self.add_load(("gate", plan["high_gate"]), ("fixed", location_of(places, instance), plan, instance,
+                                                           "high"))
+        self.tap_reach = {}
+        for net in self.base_loads:
+            points = []
+            for instance, pin in base.loads.get(net, []) + [base.drivers.get(net, ("port", None))]:
+                if instance in ("port", "assign") or (instance, pin) in moved:
+                    continue
+                points.append(location_of(places, instance))
+            self.fixed[net] = points
+            driver = base.drivers.get(net, ("port", None))[0]
+            reach = reach_of(base.netlist.instances[driver][0]) if driver in base.netlist.instances else UNKNOWN_REACH
+            self.tap_reach[net] = max(0.0, reach - tree_length(points))
+
+    def add_load(self, source, load):
+        kind, value = source
+        if kind == "gate":
+            key = ("gate", id(value))
+            self.gate_loads[id(value)].append(load)
+            self.touching[id(value)].add(key)
+        elif kind == "base":
+            key = ("base", value)
+            self.base_loads[value].append(load)
+        else:
+            return
+        if load[0] == "gate":
+            self.touching[id(load[1])].add(key)
+
+    @staticmethod
+    def point(load):
+        if load[0] == "gate":
+            return (load[1]["spare"].x, load[1]["spare"].y)
+        return load[1]
+
+    def cost(self, key, gates_by_id):
+        kind, value = key
+        if kind == "gate":
+            gate = gates_by_id[value]
+            points = [(gate["spare"].x, gate["spare"].y)] + [self.point(load) for load in self.gate_loads[value]]
+            return over_reach(tree_length(points), reach_of(gate["master"]))
+        fixed = self.fixed[value]
+        total = 0.0
+        for load in self.base_loads[value]:
+            point = self.point(load)
+            total += over_reach(min((manhattan(point, other) for other in fixed), default=0.0), self.tap_reach[value])
+        return total
+
+
+def patch_centre(nets, by_id, gate, keys):
+    # Mean of the points that the gate connects to, where its candidate spares are looked for
+    points = []
+    for kind, value in keys:
+        loads = nets.gate_loads[value] if kind == "gate" else nets.base_loads[value]
+        points += [nets.point(load) for load in loads if not (load[0] == "gate" and load[1] is gate)]
+        if kind == "gate" and value != id(gate):
+            points.append((by_id[value]["spare"].x, by_id[value]["spare"].y))
+        if kind == "base":
+            points += nets.fixed[value][:8]
+    if not points:
+        return (gate["spare"].x, gate["spare"].y)
+    return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
+
+
+def place_patch(gates, plans, base, places, spares, library, log):
+    # Move each patch gate to the free spare of its master that shortens the patch's wiring most, then swap pairs,
+    # until nothing improves; then give every connection beyond its driver's reach a chain of spare buffers.
+    nets = PatchNets(gates, plans, base, places)
+    by_id = {id(gate): gate for gate in gates}
+    used = {gate["spare"].name for gate in gates}
+    free = defaultdict(list)
+    for spare in sorted(spares.values(), key=lambda spare: spare.name):
+        if spare.name not in used:
+            free[spare.master].append(spare)
+
+    def local_cost(keys):
+        return sum(nets.cost(key, by_id) for key in keys)
+
+    before = local_cost({key for gate in gates for key in nets.touching[id(gate)]})
+    for number in range(SEARCH_PASSES):
+        improved = False
+        for gate in gates:
+            keys = nets.touching[id(gate)]
+            if not keys:
+                continue
+            current = gate["spare"]
+            old = local_cost(keys)
+            centre = patch_centre(nets, by_id, gate, keys)
+            options = sorted(free[gate["master"]], key=lambda spare: (manhattan((spare.x, spare.y), centre),
+                                                                      spare.name))
+            best = (-1e-6, None, None)
+            for spare in options:
+                gate["spare"] = spare
+                gain = old - local_cost(keys)
+                if gain > best[0]:
+                    best = (gain, spare, None)
+            gate["spare"] = current
+            for other in gates:
+                if other is gate or other["master"] != gate["master"]:
+                    continue
+                both = keys | nets.touching[id(other)]
+                start = local_cost(both)
+                gate["spare"], other["spare"] = other["spare"], gate["spare"]
+                gain = start - local_cost(both)
+                gate["spare"], other["spare"] = other["spare"], gate["spare"]
+                if gain > best[0]:
+                    best = (gain, None, other)
+            if best[1] is not None:
+                free[gate["master"]].remove(best[1])
+                free[gate["master"]].append(current)
+                gate["spare"] = best[1]
+                improved = True
+            elif best[2] is not None:
+                other = best[2]
+                gate["spare"], other["spare"] = other["spare"], gate["spare"]
+                improved = True
+        if not improved:
+            break
+    after = local_cost({key for gate in gates for key in nets.touching[id(gate)]})
+    log(f"placed the patch: wiring cost {before:.1f} -> {after:.1f} um after {number + 1} passes")
+
+    # Chain spare buffers along each connection longer than the reach
+    # A free AND or OR with every input on the signal serves as a buffer too, at a little more input load.
+    repeaters = sorted((spare for master in REPEATER_HOPS for spare in free[master]),
+                       key=lambda spare: spare.name)
+    added = []
+
+    def chain(starts, end, first, stretch):
+        # Shortest path from any start over free repeaters, with no hop longer than its driver's reach times stretch
+        nodes = list(starts) + [(spare.x, spare.y) for spare in repeaters] + [end]
+        origin = len(starts)
+        goal = len(nodes) - 1
+        done = [False] * len(nodes)
+        cost = [0.0] * origin + [float("inf")] * (len(nodes) - origin)
+        back = [None] * len(nodes)
+        while True:
+            index = min((item for item in range(len(nodes)) if not done[item]), key=lambda item: cost[item],
+                        default=None)
+            if index is None or cost[index] == float("inf"):
+                return None
+            if index == goal:
+                break
+            done[index] = True
+            reach = stretch * (first if index < origin else reach_of(repeaters[index - origin].master))
+            for other in range(origin, len(nodes)):
+                if done[other]:
+                    continue
+                step = manhattan(nodes[index], nodes[other])
+                hop = 0.0 if other == goal else REPEATER_HOPS[repeaters[other - origin].master]
+                if step <= reach and cost[index] + step + hop < cost[other]:
+                    cost[other] = cost[index] + step + hop
+                    back[other] = index
+        path = []
+        index = back[goal]
+        while index is not None and index >= origin:
+            path.append(repeaters[index - origin])
+            index = back[index]
+        return list(reversed(path))
+
+    def repeat(source, starts, load, length, first):
+        # Where the reach with its margin finds no chain, the margin is given up before the connection is left long
+        path = chain(starts, nets.point(load), first, 1.0)
+        if path is None:
+            path = chain(starts, nets.point(load), first, 1 / 0.7)
+        if path is None:
+            log(f"  warning: no repeater chain for a connection of {length:.1f} um")
+            return
+        if not path:
+            log(f"  a connection of {length:.1f} um is left without repeaters, within the reach without its margin")
+            return
+        previous = source
+        for spare in path:
+            repeaters.remove(spare)
+            cell = library.cells[spare.master]
+            repeater = {"master": spare.master, "inputs": {pin: previous for pin in cell.inputs()},
+                        "output": (cell.outputs()[0], None), "spare": spare}
+            added.append(repeater)
+            previous = ("gate", repeater)
+        if load[0] == "gate":
+            load[1]["inputs"][load[2]] = previous
+        elif load[4] == "high":
+            raise EcoError("a held-high enable is too far from its tie inverter")
+        else:
+            load[2]["driver"] = previous
+        log(f"  {len(path)} repeaters over {length:.1f} um: " + ", ".join(spare.name for spare in path))
+
+    # The longest connections choose their repeaters first
+    long = []
+    for gate in gates:
+        start = (gate["spare"].x, gate["spare"].y)
+        loads = nets.gate_loads[id(gate)]
+        reach = reach_of(gate["master"])
+        if tree_length([start] + [nets.point(load) for load in loads]) <= reach:
+            continue
+        for load in loads:
+            length = manhattan(start, nets.point(load))
+            if len(loads) == 1 or length > reach / 2:
+                long.append((length, len(long), ("gate", gate), [start], load, reach))
+    for net in sorted(nets.base_loads):
+        for load in nets.base_loads[net]:
+            length = min((manhattan(nets.point(load), other) for other in nets.fixed[net]), default=0.0)
+            if length > nets.tap_reach[net]:
+                long.append((length, len(long), ("base", net), nets.fixed[net], load, nets.tap_reach[net]))
+    for length, _, source, starts, load, reach in sorted(long, key=lambda item: (-item[0], item[1])):
+        repeat(source, starts, load, length, reach)
+    if added:
+        log(f"repeater chains: {len(added)} spares, " +
+            ", ".join(f"{master.split('__')[-1]} {count}" for master, count in
+                      sorted(Counter(gate["master"] for gate in added).items())))
+    gates = order_gates(gates + added)
+
+    # Report the longest connection that is left, and each one beyond its driver's reach
+    nets = PatchNets(gates, plans, base, places)
+    longest = 0.0
+    for gate in gates:
+        points = [(gate["spare"].x, gate["spare"].y)] + [nets.point(load) for load in nets.gate_loads[id(gate)]]
+        length = tree_length(points)
+        longest = max(longest, length)
+        if length > reach_of(gate["master"]):
+            log(f"  warning: {gate['spare'].name} drives {length:.1f} um, beyond its reach")
+    for net, loads in nets.base_loads.items():
+        for load in loads:
+            length = min((manhattan(nets.point(load), other) for other in nets.fixed[net]), default=0.0)
+            longest = max(longest, length)
+            if length > nets.tap_reach[net]:
+                log(f"  warning: a new load of {net} stands {length:.1f} um from its old pins, beyond the reach")
+    for gate in gates:
+        log(f"  {gate['master'].split('__')[-1]:8} at {gate['spare'].name} ({gate['spare'].x:.1f}, {gate['spare'].y:.1f})")
+    return gates, longest
 
 
 def build_edits(edits, gates, plans, base, netlist, clusters, places):
@@ -1812,12 +2135,16 @@ def self_test(arguments, log):
     folder = os.path.join(root, SELF_TEST_FOLDER)
     work = arguments.work or os.path.join(root, "build", "eco_patch_test")
     passed = failed = 0
-    for case, outcome, expected in SELF_TEST_CASES:
+    def case_file(case, name):
+        own = os.path.join(folder, f"{case}_{name}")
+        return own if os.path.isfile(own) else os.path.join(folder, name)
+
+    for case, netlists, outcome, expected in SELF_TEST_CASES:
         log(f"case {case}: expecting {outcome}")
         case_arguments = argparse.Namespace(
-            base=os.path.join(folder, f"{case}_base.v"), revised=os.path.join(folder, f"{case}_revised.v"),
-            liberty=arguments.liberty, spares=os.path.join(folder, "spares.tsv"),
-            places=os.path.join(folder, "places.tsv"), out=os.path.join(work, f"{case}_edits.tsv"),
+            base=os.path.join(folder, f"{netlists}_base.v"), revised=os.path.join(folder, f"{netlists}_revised.v"),
+            liberty=arguments.liberty, spares=case_file(case, "spares.tsv"),
+            places=case_file(case, "places.tsv"), out=os.path.join(work, f"{case}_edits.tsv"),
             work=os.path.join(work, case), seed=arguments.seed)
         os.makedirs(case_arguments.work, exist_ok=True)
         try:
@@ -1873,7 +2200,7 @@ def main():
     memory = resource.getrusage(resource.RUSAGE_SELF).ru_maxrss / 1024
     print(f"summary: {summary['points']} changed points, {summary['cuts']} cut nets, cells: {cells or 'none'}, "
           f"{summary['spares']} spares used, {summary['tied']} dead gates tied, "
-          f"worst distance {summary['worst']:.1f} um")
+          f"longest connection {summary['worst']:.1f} um")
     print(f"run time {time.time() - log.start:.1f} s, peak memory {memory:.0f} MB")
     return 0
 
