@@ -1683,11 +1683,13 @@ def assign_spares(gates, plans, base, places, log, spares):
 # times 0.7, less the pins, over 0.18 fF/um, which R16-B's routed patch nets extracted to (21 fF over 141 um, 80 fF
 # over 415 um). A _1 gate with a series stack at its output (a21oi_1 reaches 1 ns at 30 fF) gets 100 um, a _1 gate or
 # flip-flop with an output inverter about 250 um (and4_1 67 fF, dfxtp_1 65 fF), buf_1 (55 fF) 200 um, and stronger
-# drives more. A new load on an old net may add what the old driver's reach leaves beyond the old pins' spanning tree.
+# drives more. A new load on an old net may stand as far from the old driver as the driver's reach leaves beyond the old
+# pins' spanning tree, and at least 100 um.
 # Longer connections get a chain of spare repeaters.
 STACKED = re.compile(r"__(a2|a3|a4|o2|o3|o4|nand|nor|xor|xnor)")
 REACH_BY_DRIVE = {"1": (100.0, 250.0), "2": (200.0, 450.0), "4": (400.0, 800.0)}
 UNKNOWN_REACH = 100.0
+TAP_FLOOR = 100.0
 HOP = 20.0
 REPEATER_HOPS = {f"sky130_fd_sc_hd__{name}": hop for name, hop in
                  (("buf_1", 20.0), ("and2_1", 25.0), ("or2_1", 25.0), ("and3_1", 30.0), ("or3_1", 30.0),
@@ -1765,10 +1767,18 @@ class PatchNets:
                 if instance in ("port", "assign") or (instance, pin) in moved:
                     continue
                 points.append(location_of(places, instance))
-            self.fixed[net] = points
             driver = base.drivers.get(net, ("port", None))[0]
-            reach = reach_of(base.netlist.instances[driver][0]) if driver in base.netlist.instances else UNKNOWN_REACH
-            self.tap_reach[net] = max(0.0, reach - tree_length(points))
+            if driver in base.netlist.instances:
+                # A new load is counted from the driver, not from the nearest old pin: a branch from an old pin far
+                # along the net joins a piece of wire that revision A's jumpers may have cut off from the driver
+                # below the top layers, and the longer piece then breaks the antenna rule (R16-B, and trials on R16).
+                self.fixed[net] = [location_of(places, driver)]
+                reach = reach_of(base.netlist.instances[driver][0])
+            else:
+                self.fixed[net] = points
+                reach = UNKNOWN_REACH
+            # The spare clusters stand up to 100 um from any point, so no tap can be held shorter than that
+            self.tap_reach[net] = max(TAP_FLOOR, reach - tree_length(points))
 
     def add_load(self, source, load):
         kind, value = source
@@ -1941,24 +1951,24 @@ def place_patch(gates, plans, base, places, spares, library, log):
             load[2]["driver"] = previous
         log(f"  {len(path)} repeaters over {length:.1f} um: " + ", ".join(spare.name for spare in path))
 
-    # The longest connections choose their repeaters first
+    # Connections beyond their driver's reach, each to get a chain
     long = []
     for gate in gates:
         start = (gate["spare"].x, gate["spare"].y)
         loads = nets.gate_loads[id(gate)]
         reach = reach_of(gate["master"])
-        if tree_length([start] + [nets.point(load) for load in loads]) <= reach:
-            continue
-        for load in loads:
-            length = manhattan(start, nets.point(load))
-            if len(loads) == 1 or length > reach / 2:
-                long.append((length, len(long), ("gate", gate), [start], load, reach))
+        # The farthest loads get chains until the rest are within reach
+        staying = sorted(loads, key=lambda load: manhattan(start, nets.point(load)))
+        while staying and tree_length([start] + [nets.point(load) for load in staying]) > reach:
+            load = staying.pop()
+            long.append((manhattan(start, nets.point(load)), len(long), ("gate", gate), [start], load, reach))
     for net in sorted(nets.base_loads):
         for load in nets.base_loads[net]:
             length = min((manhattan(nets.point(load), other) for other in nets.fixed[net]), default=0.0)
             if length > nets.tap_reach[net]:
                 long.append((length, len(long), ("base", net), nets.fixed[net], load, nets.tap_reach[net]))
-    for length, _, source, starts, load, reach in sorted(long, key=lambda item: (-item[0], item[1])):
+    # The weakest first hops go first, since they can use only the repeaters closest to their driver; then the longest
+    for length, _, source, starts, load, reach in sorted(long, key=lambda item: (item[5], -item[0], item[1])):
         repeat(source, starts, load, length, reach)
     if added:
         log(f"repeater chains: {len(added)} spares, " +
@@ -1976,11 +1986,11 @@ def place_patch(gates, plans, base, places, spares, library, log):
         if length > reach_of(gate["master"]):
             log(f"  warning: {gate['spare'].name} drives {length:.1f} um, beyond its reach")
     for net, loads in nets.base_loads.items():
-        for load in loads:
-            length = min((manhattan(nets.point(load), other) for other in nets.fixed[net]), default=0.0)
+        for point in sorted({nets.point(load) for load in loads}):
+            length = min((manhattan(point, other) for other in nets.fixed[net]), default=0.0)
             longest = max(longest, length)
             if length > nets.tap_reach[net]:
-                log(f"  warning: a new load of {net} stands {length:.1f} um from its old pins, beyond the reach")
+                log(f"  warning: a new load of {net} stands {length:.1f} um from its driver, beyond the reach")
     for gate in gates:
         log(f"  {gate['master'].split('__')[-1]:8} at {gate['spare'].name} ({gate['spare'].x:.1f}, {gate['spare'].y:.1f})")
     return gates, longest
