@@ -21,3 +21,40 @@ row 3, column 30, and M = 254 at row 5, column 50, with no intensity at
 with the model's integrated height and that its eight neighbours come out
 as quality 1. The random case holds pixels of M = 255 too, the workload
 case none.
+
+How the ECO is made
+-------------------
+
+``make revb-eco`` runs ``flow/eco_revb.tcl`` on revision A's final
+database. It writes the base netlist, the free spares (each with every
+input on its cluster's tie net) and every instance's place, and calls
+``scripts/eco_patch.py``, which
+
+1. simulates the base netlist and the patched copy's synthesized netlist
+   on the same random vectors and lists the registers, ports and macro
+   pins whose next value differs;
+2. finds, for each of them, the smallest cover of the new function over
+   nets that the base netlist already has, and maps it with ABC onto the
+   masters that free spares offer;
+3. places the patch: each gate goes to the free spare of its master that
+   makes the patch's wiring shortest, and every connection that is longer
+   than its driver can drive at the slow corner within the slew limit gets
+   a chain of free spare repeaters (``buf_1``, or an AND or OR with every
+   input on the signal). A new load on an old net is counted from that
+   net's driver, so that its branch joins the wire near the driver;
+4. checks the patched netlist against the patched copy on two sets of
+   random vectors and proves the changed points equal with a SAT run, and
+   only then writes the edit list.
+
+The Tcl script then applies the edits, routes again whole only the nets
+that lost a pin, lets the router add branches to the nets that only gained
+one, and checks the antenna rules. A pin that breaks them is mended with
+free spares too, up to three rounds: on a net of the patch the connection
+is split at a spare repeater, and on an old net a spare within 20 um of
+the pin joins all its inputs to the net, which adds gate area to the
+piece of wire that the pin sees. No cell is added, moved or resized.
+
+``python3 scripts/eco_patch.py --self-test`` runs three cases from
+``tests/cases/eco_patch``: a patch that passes, the same patch with its
+register 400 um away, which needs a repeater, and a patch too large for
+the spares, which must fail.

@@ -195,10 +195,12 @@ proc route_changed {nets} {
   detailed_route -output_drc $::out/revb_route_drc.rpt -or_seed 7 -verbose 1
 }
 route_changed $touched
+set ::rerouted $touched
+set ::mended {}
 
 # Mend each pin that breaks an antenna rule with free spares
 # Diodes would add cells to the base layers, and jumper-only repair inserted none after detailed routing and broke the routing before it.
-# On a net of the patch, the connection is split halfway, as revision A's own ECO does, at the free spare buf_1, or AND or OR with every input on the net, nearest the point halfway between the driver and the pin.
+# On a net of the patch, or one that lost a pin and was routed again whole anyway, the connection is split halfway, as revision A's own ECO does, at the free spare buf_1, or AND or OR with every input on the net, nearest the point halfway between the driver and the pin.
 # An old net is split only where no free spare stands within 20 um of the pin, since it would lose its wire and be routed again whole: otherwise the free spare with the most inputs there joins all its inputs to the net, which adds gate area to the piece that the pin sees, and its output stays open as before.
 set free_spares {}
 set spare_table [open $out/revb_spares.tsv]
@@ -328,10 +330,14 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set net [find_object Net [plain $net_name]]
     set inst [find_object Inst [plain $inst_name]]
-    if {[string match eco_* [plain $net_name]]} {
+    # A net that was routed again whole anyway, or a pin that gate area did not mend, is split
+    if {[string match eco_* [plain $net_name]] || [lsearch -exact $::rerouted [$net getName]] >= 0 ||
+        [dict exists $::mended $key]} {
       split_pin $net [$inst findITerm $pin_name]
+      lappend ::rerouted [$net getName]
     } else {
       load_pin $net [$inst findITerm $pin_name]
+      dict set ::mended $key 1
     }
   }
   route_changed [lsort -unique $touched]
