@@ -241,4 +241,25 @@ specification alone, and each finding below has a test or run.
      - The ECO on R16's database maps the change onto 12 spares (and4_1 x6,
        a21oi_1 x3, inv_1 x3), and revision B's frozen check passes. The
        spares lie up to 261 um from their inputs, which breaks the slew
-       limit on 28 pins (R16-B, listed in signoff/pending).
+       limit on 28 pins (R16-B); RB-9 and RB-10 mend it.
+   * - RB-9
+     - Spares taken one gate at a time, nearest first, spread a lane's
+       patch over clusters up to 261 um apart, and ``_1`` spares and the
+       old next-state driver then drive those nets: 28 pins over the slew
+       limit and 2 over capacitance at the slow corner (R16-B).
+     - high
+     - The engine places the patch by wiring cost and gives each
+       connection beyond its driver's slow-corner reach a chain of spare
+       repeaters (eco/README.rst).
+     - ``--self-test`` case ``far`` (a repeater on a 400 um connection);
+       R16-B2 and R18-B: electrical passes, 19 of 19 items.
+   * - RB-10
+     - Routing the 24 tapped modulation nets again whole drops the jumpers
+       that revision A's global route gave them, and 7 nets break the
+       antenna rule; diodes would add cells (R16-B).
+     - high
+     - Nets that only gain a pin keep their wires, new loads are counted
+       from the old driver, and antenna pins left after routing are mended
+       with spares (a split, or gate area beside the pin), up to three
+       rounds.
+     - R16-B2 and R18-B: 2, then 1, then 0 violations; antenna passes.

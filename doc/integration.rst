@@ -9,8 +9,9 @@ registers. This guide says how to place, feed, clock, time and test it.
 Every view and figure here comes from run R14 (commit 7863bf2), which was
 signed off from an empty build folder and is release 1.1.
 
-Release 1.2 has two revisions. Revision A is the same design with spare
-cells in its base layers (run R16). Revision B changes one rule: a pixel
+Release 1.2.1 has two revisions, both signed off by one ``make signoff``
+from an empty build folder (run R18, commit 1b694e0). Revision A is the
+same design with spare cells in its base layers. Revision B changes one rule: a pixel
 with M = 255 is saturated too, so it gets quality 0 and dilates like any
 flagged pixel. Ports, registers, latency and throughput are the same, and
 revision B's base layers equal revision A's, since it is made on spare

@@ -465,6 +465,12 @@ centre, in the gaps between the south-western SRAMs and the SRAM channels.
 The grid ignores where the logic is, so 11 of the 148 clusters have no
 logic cell within 100 um (R16), most of them east of the back halves.
 
+Revision B is made on these spares (eco/README.rst). In R18 its patch
+takes 48 of them: 12 for the logic (``and4_1`` 6, ``a21oi_1`` 3,
+``inv_1`` 3), 33 repeaters (``buf_1``, or an AND or OR with every input on
+the signal) that keep each connection within its driver's reach at the
+slow corner, and 3 that split connections breaking the antenna rule.
+
 The spare flip-flops stay out of the scan chains and the clock tree. The
 placed-design check counts them apart from the chains and fails on any
 other flip-flop off a chain. The clock skew check never sees them, since

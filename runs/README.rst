@@ -6,31 +6,33 @@ corner in ns, hold is the worst hold slack at the fast corner in ns, and
 area is the standard-cell area in um2 without the SRAMs. From R05 on, the
 figures are the sign-off run's, with extracted parasitics, and DRC is the
 count of the sign-off deck. ``signoff.csv`` holds the figures of the last
-recorded sign-off runs, R16's for revision A and R16-B's for revision B
-(runs/r16b_revision_b.rst). R09, R11, R12 and R12-E carry their ECO
+recorded sign-off runs, R18's for both revisions (runs/r18_release.rst). R09, R11, R12 and R12-E carry their ECO
 check's own figures. R12-E is the ECO stage of 1fb359b alone, run again on
 R12's routed database (runs/r14_repeat.rst).
 
-===== ======== ==================== ====== ====== ====== ========= ===== ========
-Run   Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC   Area
-===== ======== ==================== ====== ====== ====== ========= ===== ========
-R01   2a0922d  synthesis, 3 lanes                                        287,108
-R02-1 939344e  placement            +0.002 0.00          1
-R02-2 728fa38  placement            -2.007 -23.14        0
-R02-3 b20a86c  placement            +1.549 0.00          0
-R04   b20a86c  clock tree           +0.016 0.00   +0.050                 371,780
-R05   727abc1  routed, sign-off     +0.622 0.00   +0.047 0         0     384,450
-R06   ee78ccb  ECO, sign-off        +0.619 0.00   +0.051 0         0     384,860
-R07   fbaf963  bench and mutants
-R08   16f4f38  ECO, sign-off        +0.750 0.00   +0.050 0         0     376,816
-R09   b0ad5fc  ECO, stopped         +0.730        +0.049 0
-R10   702e959  ECO, sign-off        +1.104 0.00   +0.050 0         0     379,181
-R11   cfd0661  ECO, skew miss       +0.445        +0.051 0
-R12   9519a0b  ECO, skew miss       +0.515        +0.051 0
-R13   bb3f705  clock tree, stopped
-R12-E 1fb359b  ECO on R12           +0.512        +0.050
-R14   7863bf2  ECO, sign-off        +0.741 0.00   +0.050 0         0     383,169
-R15   7863bf2  ECO, sign-off        +0.741 0.00   +0.050 0         0     383,169
-R16   87be10e  ECO, sign-off        +0.446 0.00   +0.049 0         0     393,510
-R16-B 138b301  revision B, fail      +0.446 0.00   +0.049 0         0     393,510
-===== ======== ==================== ====== ====== ====== ========= ===== ========
+====== ======== ==================== ====== ====== ====== ========= ===== ========
+Run    Commit   Stage reached        WNS    TNS    Hold   Overflow  DRC   Area
+====== ======== ==================== ====== ====== ====== ========= ===== ========
+R01    2a0922d  synthesis, 3 lanes                                        287,108
+R02-1  939344e  placement            +0.002 0.00          1
+R02-2  728fa38  placement            -2.007 -23.14        0
+R02-3  b20a86c  placement            +1.549 0.00          0
+R04    b20a86c  clock tree           +0.016 0.00   +0.050                 371,780
+R05    727abc1  routed, sign-off     +0.622 0.00   +0.047 0         0     384,450
+R06    ee78ccb  ECO, sign-off        +0.619 0.00   +0.051 0         0     384,860
+R07    fbaf963  bench and mutants
+R08    16f4f38  ECO, sign-off        +0.750 0.00   +0.050 0         0     376,816
+R09    b0ad5fc  ECO, stopped         +0.730        +0.049 0
+R10    702e959  ECO, sign-off        +1.104 0.00   +0.050 0         0     379,181
+R11    cfd0661  ECO, skew miss       +0.445        +0.051 0
+R12    9519a0b  ECO, skew miss       +0.515        +0.051 0
+R13    bb3f705  clock tree, stopped
+R12-E  1fb359b  ECO on R12           +0.512        +0.050
+R14    7863bf2  ECO, sign-off        +0.741 0.00   +0.050 0         0     383,169
+R15    7863bf2  ECO, sign-off        +0.741 0.00   +0.050 0         0     383,169
+R16    87be10e  ECO, sign-off        +0.446 0.00   +0.049 0         0     393,510
+R16-B  138b301  revision B, fail     +0.446 0.00   +0.049 0         0     393,510
+R16-B2 1b694e0  revision B, sign-off +0.445 0.00   +0.050 0         0     393,510
+R18    1b694e0  both, sign-off       +0.446 0.00   +0.049 0         0     393,510
+R18-B  1b694e0  revision B, sign-off +0.445 0.00   +0.050 0         0     393,510
+====== ======== ==================== ====== ====== ====== ========= ===== ========

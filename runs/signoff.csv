@@ -27,11 +27,11 @@ haro_hmu_eco,core_area_um2,4.75919e+06
 haro_hmu_eco,die_area_um2,4.80679e+06
 haro_hmu_eco,excepted_endpoints,2024
 haro_hmu_eco,exceptions,10
-haro_hmu_eco,hold_slack_ns,0.048803
+haro_hmu_eco,hold_slack_ns,0.049507
 haro_hmu_eco,max_delays_ns,12.5
 haro_hmu_eco,period_ns,12.5
-haro_hmu_eco,power_mw,138.114
-haro_hmu_eco,setup_slack_ns,0.445597
+haro_hmu_eco,power_mw,138.129
+haro_hmu_eco,setup_slack_ns,0.445056
 haro_hmu_eco,synth_cells,39588
 haro_hmu_eco,timed_endpoints,26444
-haro_hmu_eco,wire_length_um,2.12775e+06
+haro_hmu_eco,wire_length_um,2.12795e+06
