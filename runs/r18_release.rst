@@ -272,3 +272,71 @@ build/signoff/release_a -j 7`` in R18's clone on R18's databases, on cores
     N/A   faults       no [[fault]] is listed for this run
     PASS  record       20 of 20 items passed, 0 s
     SIGNOFF PASS haro_hmu: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff run signoff/haro_hmu_eco.toml --release --out
+build/signoff/release_b -j 14`` in the same clone, on cores 0 to 14 after
+revision B's sign-off, from 21:12 to 21:37 (25 minutes)::
+
+    signoff 1.6d: haro_hmu_eco (block, sky130hd); logs in /var/cache/haro_r18/build/signoff/release_b
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 9 s
+    PASS  structure    6 of 6 items passed, 50 s
+    PASS  bench        16 of 16 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 120 s
+            note: compared only with scan_en = 0, scan_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+    PASS  grid         7 of 7 items passed, 146 s
+    PASS  antenna      1 of 1 items passed, 163 s
+    PASS  crossings    10 of 10 items passed, 175 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: listed with a reason, and not verified: other/rst_pix_n
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  parasitics   3 of 3 items passed, 188 s
+    PASS  electrical   19 of 19 items passed, 189 s
+            note: 153 listed macro pins are held to the SDC's limits in place of their own
+    PASS  corners      12 of 12 items passed, 190 s
+    PASS  slack        45 of 45 items passed, 193 s
+            note: paths that touch sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 are estimates: the timing views are typical only
+    PASS  placement    4 of 4 items passed, 204 s
+    PASS  macros       11 of 11 items passed, 217 s
+    PASS  coverage     3 of 3 items passed, 229 s
+            note: 1 points in constant functions, or in code that constants switch off, are not counted
+    PASS  constrained  19 of 19 items passed, 293 s
+            note: timed by set_max_delay alone, with no port budget: rst_pix_n, rst_reg_n
+    PASS  clocks       16 of 16 items passed, 294 s
+    PASS  exceptions   3 of 3 items passed, 294 s
+    PASS  sdc          21 of 21 items passed, 300 s
+    PASS  gatesim      24 of 24 items passed, 304 s
+    PASS  frozen       4 of 4 items passed, 325 s
+    PASS  mutants      2 of 2 items passed, 347 s
+            note: survivor 9 (all): ../build/revb/rtl/hmu_config.sv:45: u_config.access_done stuck at 0 in '!access_done', in the logic of u_config.answer
+            note: survivor 22 (all): ../build/revb/rtl/hmu_row_store.sv:185: u_row_store.even_read_done is never reset
+            note: survivor 23 (all): ../build/revb/rtl/hmu_lane_back.sv:36: g_back[1].u_back.valid[4] inverted in 'busy | valid[stage]', in the logic of g_back[1].u_back.busy
+            note: survivor 30 (all): ../build/revb/rtl/hmu_calibration.sv:82: u_calibration.access_capture is never reset
+            note: survivor 95 (control): ../build/revb/rtl/hmu_lane_back.sv:36: 'busy | valid[stage]' stuck at 1, in the logic of g_back[1].u_back.busy
+    PASS  power        4 of 4 items passed, 373 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+            note: activity is counted from 44031.2 to 76031.2 ns of the run's 99517.4
+            note: the power of sky130_sram_2kbyte_1rw1r_32x512_8, sky130_sram_1kbyte_1rw1r_8x1024_8 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+    PASS  routing      6 of 6 items passed, 513 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  ir           2 of 2 items passed, 570 s
+            note: static, with ideal supplies: VDD over its 66 pin shapes on met5; VSS over its 70 pin shapes on met5
+    PASS  rtl          6 of 6 items passed, 600 s
+            note: compared only with scan_en = 0, scan_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 4 more
+    PASS  lvs          11 of 11 items passed, 938 s
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+    PASS  drc          3 of 3 items passed, 1465 s
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_8x1024_8, sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+            note: nets_rerouted = 206, with no bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS haro_hmu_eco: 31 passed; not applicable: rebuilt, levels, faults
