@@ -57,4 +57,6 @@ piece of wire that the pin sees. No cell is added, moved or resized.
 ``python3 scripts/eco_patch.py --self-test`` runs three cases from
 ``tests/cases/eco_patch``: a patch that passes, the same patch with its
 register 400 um away, which needs a repeater, and a patch too large for
-the spares, which must fail.
+the spares, which must fail. With the reach taken as unlimited, so that
+no repeater is placed, the ``far`` case fails (``2 passed, 1 failed``; a
+scratch copy of the engine at 4777f0b).
