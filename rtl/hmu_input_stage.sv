@@ -159,28 +159,37 @@ module hmu_input_stage
     end
   end
 
-  // keep the configuration present when a sof beat is accepted
-  // A second sof beat while one waits belongs to a broken stream and must not replace the first one's configuration.
-  frame_cfg_t taken;
-  logic sof_waiting;
-
-  always_comb begin
-    if (pop) begin
-      sof_waiting = ((count_kept > 2'd0) & entry[1][BEAT_BITS-1]) | ((count_kept > 2'd1) & entry[2][BEAT_BITS-1]);
-    end else begin
-      sof_waiting = ((count_kept > 2'd0) & entry[0][BEAT_BITS-1]) | ((count_kept > 2'd1) & entry[1][BEAT_BITS-1]) | ((count_kept > 2'd2) & entry[2][BEAT_BITS-1]);
-    end
-  end
+  // keep the configuration present when each sof beat is accepted
+  // An entry's configuration is loaded and shifted only with its sof bit set, since no other beat reads it.
+  frame_cfg_t entry_config [3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken <= '0;
-    end else if (push & pix_in_sof & !sof_waiting) begin
-      taken <= current;
+      for (int index = 0; index < 3; index++) begin
+        entry_config[index] <= '0;
+      end
+    end else begin
+      if (push & (count_kept == 2'd0)) begin
+        if (pix_in_sof) begin
+          entry_config[0] <= current;
+        end
+      end else if (pop & entry[1][BEAT_BITS-1]) begin
+        entry_config[0] <= entry_config[1];
+      end
+      if (push & (count_kept == 2'd1)) begin
+        if (pix_in_sof) begin
+          entry_config[1] <= current;
+        end
+      end else if (pop & entry[2][BEAT_BITS-1]) begin
+        entry_config[1] <= entry_config[2];
+      end
+      if (push & (count_kept == 2'd2) & pix_in_sof) begin
+        entry_config[2] <= current;
+      end
     end
   end
 
-  assign sof_config = taken;
+  assign sof_config = entry_config[0];
 
   // look ahead at the head beat of the next cycle
   // The decision leaves out the beat arriving now, so no input port reaches it. The third entry keeps the stream at one beat a cycle.
@@ -290,12 +299,12 @@ module hmu_input_stage
   // decide the next cycle's beat
   logic width_change;
   logic between_frames;
-  frame_cfg_t taken_next;
-
-  assign taken_next = taken;
+  frame_cfg_t head_config;
   logic flush_start;
 
-  assign width_change = taken_next.width != prev_width_next;
+  assign head_config = pop ? entry_config[1] : entry_config[0];
+
+  assign width_change = head_config.width != prev_width_next;
   assign between_frames = !lane0_active_next & !flush_active_next;
 
   always_comb begin
@@ -312,8 +321,8 @@ module hmu_input_stage
     advance_next = 1'b0;
     drop_next = 1'b0;
     beat_type_next = BEAT_NORMAL;
-    start_width_next = taken_next.width;
-    start_height_next = taken_next.height;
+    start_width_next = head_config.width;
+    start_height_next = head_config.height;
     start_size_error_next = 1'b0;
 
     if (flush_start) begin
@@ -518,6 +527,6 @@ module hmu_input_stage
   assign sof_early = advance & (beat_type == BEAT_NORMAL) & head_sof;
   assign size_error = sof_take & start_size_error;
   assign stray = drop;
-  assign busy = lane0_active | (tail_left != 3'd0) | flush_needed | flush_active;
+  assign busy = (count != 2'd0) | lane0_active | (tail_left != 3'd0) | flush_needed | flush_active;
 
 endmodule
