@@ -62,8 +62,12 @@ The port is a four-phase handshake on ``clk_reg``:
    cycle after ``reg_ack`` is seen low.
 
 The master must hold ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
-while ``reg_req`` is high. An access takes four to six ``clk_reg`` cycles
-from ``reg_req`` to ``reg_ack``.
+while ``reg_req`` is high. An access takes four to six ``clk_reg`` cycles,
+counted from the ``clk_reg`` edge after which ``reg_req`` is high to the
+edge after which ``reg_ack`` is high, with ``clk_pix`` at 80 MHz and
+``clk_reg`` at 20 MHz. Every cycle count of the register port holds at these
+clocks only. With both clocks at 20 MHz, as in scan capture, accesses take
+longer.
 
 Register map
 ------------
@@ -88,8 +92,13 @@ Address            Name         Access Reset    Fields
 
 ``FRAME_SIZE`` resets to W = 1024 and H = 1024. The block takes W as
 max(64, min(1024, 2 * field)) and H as max(2, min(4096, field)), and reads
-back the field as written. ``BUSY`` is set while any pixel is in the
-pipeline or a flush runs. Unused bits read 0.
+back the field as written. Unused bits read 0.
+
+``SOF_EARLY``, ``SIZE_ERR`` and ``STRAY`` are set in the cycle after their
+beat leaves the input skid register, so they wait while the output stalls.
+``FRAME_COUNT`` counts a frame from the second cycle after its
+``hgt_out_eof`` beat is taken. ``BUSY`` is set from the cycle after a beat
+is accepted until every pixel taken has left the block and no flush runs.
 
 The calibration words sit in ``u_cal_gain`` and ``u_cal_offset`` and keep
 their contents through both resets. They hold no defined value after power
@@ -106,8 +115,12 @@ same cycle                                       next cycle without one, at most
 calibration access while the output stalls       The access proceeds. The prefetched word of the stalled
                                                  stripe-row is kept in its capture register.
 calibration write during a frame                 Every row of column c prefetched after the write uses the new
-                                                 word, every row prefetched before it the old one. All lanes
-                                                 of one stripe-row use the same word.
+                                                 word, every row prefetched before it the old one. All lanes of
+                                                 one stripe-row use the same word. A write to column c applies
+                                                 to a stripe-row when it is acknowledged before lane 0's beat
+                                                 of column 2*floor(c/2) is accepted, and not when it is
+                                                 requested after the sixth beat that follows lane 0's beat of
+                                                 column c.
 configuration write and accepted ``pix_in_sof``  A write that completes in the ``clk_pix`` domain before the
                                                  cycle in which ``pix_in_sof`` is accepted applies to that
                                                  frame, a later one to the next frame. A write that races with
@@ -115,14 +128,19 @@ configuration write and accepted ``pix_in_sof``  A write that completes in the `
                                                  always keep their own frame's configuration.
 ``pix_in_sof`` before lane 0 ends the frame      ignored, the beat is part of the current frame, ``SOF_EARLY``
                                                  is set
-``pix_in_sof`` after the frame's input ended     a new frame, with or without an idle gap
+``pix_in_sof`` after lane 0 ends the frame       a new frame, in a tail beat or after the input ended, with or
+                                                 without an idle gap
 beat without ``pix_in_sof`` after the frame's    accepted and dropped, ``STRAY`` is set
-input ended
+input ended, or before the first frame after a
+reset
 new W, previous frame's tail not yet sent        the frame is taken with the previous W, ``SIZE_ERR`` is set
 new W, previous frame left a deferred row        the flush starts at once and the ``pix_in_sof`` beat waits
                                                  until it ends
 ``pix_in_sof`` during a flush                    waits until the flush ends
 ``hgt_out_ready`` low during a flush             the flush stops with the rest of the pipeline and resumes
+``IDLE_LIMIT`` written while the idle count runs the new limit applies at once to the count already running
+``STATUS`` clear and an event of the same bit in the bit stays set
+one cycle
 ``rst_pix_n`` during a register access           an access acknowledged before the reset stands; the reset may
                                                  then clear a configuration register it wrote. An access not
                                                  yet acknowledged is carried out after the reset. A
@@ -130,7 +148,8 @@ new W, previous frame left a deferred row        the flush starts at once and th
                                                  ``rst_pix_n`` falls always belongs to an access made after the
                                                  reset, and one between those points to either.
 ``rst_reg_n`` during a register access           ``reg_ack`` drops at once. A write may or may not have been
-                                                 made, always with its own address and data.
+                                                 made, always with its own address and data. The master drops
+                                                 ``reg_req`` while ``rst_reg_n`` is low.
 both resets together                             as each alone; the calibration memories keep their contents.
                                                  In ``scan_mode`` an access requested in the ``clk_reg``
                                                  cycle in which both resets rise starts two cycles late,

@@ -170,8 +170,8 @@ one frame then shares beats with the head of the next. A frame of W columns
 and H rows thus takes ceil(H / L) * W beats, plus the tail beats when the
 input goes idle after it.
 
-Beats with ``pix_in_sof`` low that arrive after a frame's input has ended
-carry no pixel. The block accepts and drops them, and sets ``STRAY`` in
+Beats with ``pix_in_sof`` low that arrive after a frame's input has ended,
+or before the first frame after a reset, carry no pixel. The block accepts and drops them, and sets ``STRAY`` in
 ``STATUS``. A ``pix_in_sof`` that arrives before lane 0 has finished the
 current frame is ignored, the beat is taken as part of the current frame,
 and ``SOF_EARLY`` is set.
@@ -197,10 +197,11 @@ When a frame's last row falls in lane L - 1, lane 0's back half finishes it
 while the next frame's first stripe-row streams in, and the new frame's
 row 0 is kept out of that row's dilation. When no frame follows, the pixels
 of the last rows stay in the pipeline. Once the frame's input has ended and
-no beat has been accepted for ``IDLE_LIMIT`` cycles, the block runs a flush:
-it advances the pipeline on W + 32 empty beats, with ``pix_in_ready`` low,
-and so finishes the deferred row and empties the pipeline. A frame that
-arrives during the flush waits until the flush ends. A frame whose W
+no beat has been accepted for ``IDLE_LIMIT`` cycles, the block runs one
+flush: it advances the pipeline on W + 32 empty beats and so finishes the
+deferred row and empties the pipeline. Beats offered meanwhile wait in the
+three-entry input skid register until the flush ends, and ``pix_in_ready``
+is low while it is full. Stray beats after the flush start no other one. A frame whose W
 differs from the previous frame's, and that waits behind a deferred row,
 starts the flush at once without the idle count.
 
@@ -212,7 +213,9 @@ Every output beat has at least one lane that carries a pixel, and
 - 1, each in raster order. ``hgt_out_sof`` marks the beat that carries row
 0, column 0 (in lane 1), and ``hgt_out_eof`` the beat that carries the
 frame's last pixel. When two neighbouring lanes carry pixels of adjacent
-rows in the same beat, lane k is one column behind lane k - 1.
+rows in the same beat, lane k is one column behind lane k - 1. Where a
+deferred row meets the next frame, only the order within each lane is
+fixed.
 
 Throughput
 ~~~~~~~~~~
@@ -220,9 +223,11 @@ Throughput
 The pipeline advances once for each accepted beat, so frames streamed back
 to back with the output always ready run at one pixel per lane and cycle,
 240 Mpixel/s at three lanes and 80 MHz (320 Mpixel/s at four). The
-deferred row costs nothing while frames follow each other. Only a flush,
-which happens between frames that are apart by more than ``IDLE_LIMIT``
-cycles or that change W, costs W + 32 cycles.
+deferred row costs nothing while frames follow each other. Only a flush
+costs W + 32 cycles: it runs when the input stays idle for ``IDLE_LIMIT``
+cycles after a frame, or before a frame that changes W behind a deferred
+row. With ``IDLE_LIMIT`` 0 a frame whose last row is in lane 0 is flushed
+even when the next one follows back to back.
 
 Pipeline
 --------
@@ -277,9 +282,10 @@ Instance              Contents                           Access
 The six 512x32 memories are ``sky130_sram_2kbyte_1rw1r_32x512_8`` and
 ``u_mask`` is ``sky130_sram_1kbyte_1rw1r_8x1024_8``. Port 1 of the 512x32
 macros is not used and is tied off. The read data of these macros appears
-after the falling clock edge, so each wrapper captures it in a flip-flop
-beside the macro with no logic in between, and every address is issued a
-cycle early.
+after the falling clock edge, so every address is issued a cycle early.
+The wrappers hold only the macros. The read data is captured in registers
+of the calibration unit and the row store, with only each register's enable
+multiplexer between the macro and the flip-flop.
 
 Row-store reads and writes take turns by the parity of the read column, not
 by lane, so they never meet at 3, 4 or 5 lanes. A word written in
@@ -333,8 +339,8 @@ pipeline and the configuration are not affected.
 Both resets must be held low for at least 100 ns, two ``clk_reg`` periods,
 which lets each synchronizer see the reset in a clean sample. The pixel
 domain leaves reset at most 100 ns plus four ``clk_pix`` cycles after
-``rst_pix_n`` rises, and the register port two ``clk_reg`` cycles after
-``rst_reg_n`` rises. In ``scan_mode`` the reset synchronizers are bypassed
+``rst_pix_n`` rises, and ``pix_in_ready`` is high by then. The register port
+leaves reset two ``clk_reg`` cycles after ``rst_reg_n`` rises. In ``scan_mode`` the reset synchronizers are bypassed
 and the reset ports reach every register directly. The level synchronizers
 are not bypassed, and one of them carries ``rst_pix_n`` into ``clk_reg``
 for the register port, so an access that starts in the ``clk_reg`` cycle in

@@ -56,7 +56,7 @@ set target_utilization 46.0
 set utilization_margin 1.0
 set target_aspect 1.6
 set aspect_margin 0.005
-set strap_pitch 6.9
+set sram_edge_grid 6.9
 set channel 20.0
 set north_row {u_mask u_prev_phase u_prev_slope_even u_prev_slope_odd}
 set south_row {u_cal_gain u_cal_offset u_prev_height}
@@ -125,9 +125,9 @@ foreach {row orient edge} [list $north_row R0 north $south_row MX south] {
       miss channels [format "%s leaves %.2f um to the %s core edge" $wrapper $behind $edge]
     }
 
-    # Hold each macro to its edge, within one met5 strap pitch beyond the channel
-    if {$behind > $channel + $strap_pitch + 0.001} {
-      miss rows [format "%s stands %.2f um from the %s core edge, more than the channel and one strap pitch" $wrapper $behind $edge]
+    # Hold each macro to its edge, within one step of the SRAM edge grid beyond the channel
+    if {$behind > $channel + $sram_edge_grid + 0.001} {
+      miss rows [format "%s stands %.2f um from the %s core edge, more than the channel and one SRAM edge grid step" $wrapper $behind $edge]
     }
     if {$previous eq ""} {
       set west [um [expr {[$box xMin] - [$core xMin]}]]
