@@ -80,6 +80,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export PRE_GLOBAL_ROUTE_TCL = $(HMU_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(HMU_ROOT)/flow/antennas.tcl
 
+# Give the router more rounds to clear overflow
+# Vertical edges in the pin row above the south SRAMs keep one track or none beside the macro edge, and the SRAM outputs all leave through that row. The stock 30 rounds there ended with six edges one track over, still falling.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
+
 # Finishing
 # Metal fill stays on met1 to met4, from a copy of the platform's rules that flow/flow.mk writes
 export USE_FILL = 1
