@@ -32,10 +32,12 @@ SELF_TEST_CASES = (
                               "tie\t_6_\tA\tspare_a_lo", "tie\t_6_\tB\tspare_a_lo")),
     # The same change with the second cluster 160 um further east and the flag's register at 400 um: the patch goes to
     # the second cluster, and a spare AND in the first, with both inputs on the signal, repeats the NAND of the taps
-    # near it on its way there.
+    # near it on its way there. The scan path already takes mod_q[3] out to the flag's register, beyond its flip-flop's
+    # reach, so its tap gets a spare OR as a repeater beside the driver.
     ("far", "flag", "pass", ("# point\tlane.flag_q", "use_spare\tspare_a_3\tsky130_fd_sc_hd__and2_1",
-                             "connect\tspare_a_3\tA\teco_net_2", "connect\tspare_a_3\tB\teco_net_2",
-                             "connect\tspare_b_2\tB\teco_net_3")),
+                             "connect\tspare_a_4\tA\tlane.mod_q[3]_q", "connect\tspare_a_1\tB\teco_net_2",
+                             "connect\tspare_a_3\tA\teco_net_3", "connect\tspare_a_3\tB\teco_net_3",
+                             "connect\tspare_b_2\tB\teco_net_4")),
     ("parity", "parity", "fail", ("no free spare left of sky130_fd_sc_hd__",)),
 )
 
@@ -1391,7 +1393,7 @@ def run(arguments, log):
     shortage = None
     while True:
         try:
-            gates = map_points(plans, candidates, revised, library, work, masters, free, log)
+            gates = map_points(plans, candidates, revised, library, work, masters, free, log, base)
         except EcoError as error:
             if shortage is None:
                 raise
@@ -1414,7 +1416,11 @@ def run(arguments, log):
     # Assign spares from the cut points toward the changed points
     clusters = clusters_of(spares)
     assign_spares(gates, plans, base, places, log, spares)
-    gates, worst = place_patch(gates, plans, base, places, spares, library, log)
+    copies = defaultdict(list)
+    for nets in patcher.by_signature.values():
+        for net in nets:
+            copies[net] = nets
+    gates, worst = place_patch(gates, plans, base, places, spares, library, log, copies)
     assignment = {gate["spare"].name: gate for gate in gates}
     needed = Counter(gate["master"] for gate in gates)
 
@@ -1466,7 +1472,7 @@ def run(arguments, log):
             "tied": len(tied), "worst": worst}
 
 
-def map_points(plans, candidates, revised, library, work, masters, free, log):
+def map_points(plans, candidates, revised, library, work, masters, free, log, base):
     spare_library = os.path.join(work, "spare_cells.lib")
     # Always offer a buffer, because ABC's mapper crashes on a library without one
     library.write_subset(spare_library, sorted(masters | {BUFFER}))
@@ -1480,13 +1486,15 @@ def map_points(plans, candidates, revised, library, work, masters, free, log):
                                                  spare_library, free)
             inputs = {net[1] for net in operands.values() if isinstance(net, tuple)} | \
                 {base for base, _ in walk.cuts.values()}
+            weak = sum(1 for net in inputs if weak_driver(base, net))
             log(f"  {plan['name']}: {method}, {len(walk.gates)} revised gates, {len(inputs)} base nets, "
-                f"{size[1]} cells")
-            if best is None or size < best[0]:
-                best = (size, method, trial, mapped, cut_inputs)
+                f"{size[1]} cells, {weak} taps on weak drivers")
+            # Prefer a way that taps no weak driver, since no spare stands within its reach
+            if best is None or (weak, size) < (best[5], best[0]):
+                best = (size, method, trial, mapped, cut_inputs, weak)
         plan.update(best[2])
         plan["method"] = best[1]
-        plan["mapped"] = best[3:]
+        plan["mapped"] = best[3:5]
         plan["size"] = best[0]
 
     # Map the whole patch, and keep the points apart where that is smaller
@@ -1507,6 +1515,11 @@ def map_points(plans, candidates, revised, library, work, masters, free, log):
     log(f"patch: {size[1]} cells, {size[2]:.1f} um2" + ("" if size < apart or len(plans) == 1 else
                                                        ", each point mapped alone"))
     return gates
+
+
+def weak_driver(base, net):
+    driver = base.drivers.get(net, ("port", None))[0]
+    return driver in base.netlist.instances and bool(TALL.search(base.netlist.instances[driver][0]))
 
 
 def flop_sinks(point, master, pins, base_values, mask):
@@ -1689,7 +1702,13 @@ def assign_spares(gates, plans, base, places, log, spares):
 STACKED = re.compile(r"__(a2|a3|a4|o2|o3|o4|nand|nor|xor|xnor)")
 REACH_BY_DRIVE = {"1": (100.0, 250.0), "2": (200.0, 450.0), "4": (400.0, 800.0)}
 UNKNOWN_REACH = 100.0
-TAP_FLOOR = 100.0
+
+# Three or four transistors in series at the output reach far less
+# An o41ai_1 reached 1.76 ns at 23 fF in R22's revision B, so such a _1 gate gets 40 um.
+TALL = re.compile(r"__(a41oi|o41ai|a2111oi|o2111ai|nor4|nand4|a311oi|o311ai|a32oi|o32ai|nor3|nand3|a31oi|o31ai|"
+                  r"a221oi|o221ai|a222oi|a211oi|o211ai)_")
+TALL_REACH = {"1": 40.0, "2": 80.0, "4": 160.0}
+TAP_FLOOR = 0.0
 HOP = 20.0
 REPEATER_HOPS = {f"sky130_fd_sc_hd__{name}": hop for name, hop in
                  (("buf_1", 20.0), ("and2_1", 25.0), ("or2_1", 25.0), ("and3_1", 30.0), ("or3_1", 30.0),
@@ -1722,6 +1741,9 @@ def tree_length(points):
 def reach_of(master):
     if master.endswith("__buf_1"):
         return 200.0
+    if TALL.search(master):
+        match = re.search(r"_(\d+)$", master)
+        return TALL_REACH.get(match.group(1) if match else "", UNKNOWN_REACH)
     match = re.search(r"_(\d+)$", master)
     if not match or match.group(1) not in REACH_BY_DRIVE:
         return UNKNOWN_REACH
@@ -1777,7 +1799,6 @@ class PatchNets:
             else:
                 self.fixed[net] = points
                 reach = UNKNOWN_REACH
-            # The spare clusters stand up to 100 um from any point, so no tap can be held shorter than that
             self.tap_reach[net] = max(TAP_FLOOR, reach - tree_length(points))
 
     def add_load(self, source, load):
@@ -1829,7 +1850,7 @@ def patch_centre(nets, by_id, gate, keys):
     return (sum(point[0] for point in points) / len(points), sum(point[1] for point in points) / len(points))
 
 
-def place_patch(gates, plans, base, places, spares, library, log):
+def place_patch(gates, plans, base, places, spares, library, log, copies):
     # Move each patch gate to the free spare of its master that shortens the patch's wiring most, then swap pairs,
     # until nothing improves; then give every connection beyond its driver's reach a chain of spare buffers.
     nets = PatchNets(gates, plans, base, places)
@@ -1886,6 +1907,33 @@ def place_patch(gates, plans, base, places, spares, library, log):
     after = local_cost({key for gate in gates for key in nets.touching[id(gate)]})
     log(f"placed the patch: wiring cost {before:.1f} -> {after:.1f} um after {number + 1} passes")
 
+    # Tap each old signal at the copy that reaches the patch gate best
+    # Placement repair leaves buffered copies of a signal across the block, and one of them often stands nearer.
+    retapped = 0
+    for gate in gates:
+        spot = (gate["spare"].x, gate["spare"].y)
+        for pin, source in gate["inputs"].items():
+            if source[0] != "base" or len(copies.get(source[1], ())) < 2:
+                continue
+            best = None
+            for net in copies[source[1]]:
+                driver = base.drivers.get(net, ("port", None))[0]
+                if driver not in base.netlist.instances:
+                    continue
+                old = [location_of(places, instance) for instance, _ in base.loads.get(net, [])
+                       if instance not in ("port", "assign")]
+                home = location_of(places, driver)
+                reach = max(TAP_FLOOR, reach_of(base.netlist.instances[driver][0]) - tree_length([home] + old))
+                cost = over_reach(manhattan(spot, home), reach)
+                if best is None or (cost, net != source[1], net) < best[:3]:
+                    best = (cost, net != source[1], net)
+            if best is not None and best[2] != source[1]:
+                gate["inputs"][pin] = ("base", best[2])
+                retapped += 1
+    if retapped:
+        log(f"retapped {retapped} inputs onto nearer copies of their signals")
+        nets = PatchNets(gates, plans, base, places)
+
     # Chain spare buffers along each connection longer than the reach
     # A free AND or OR with every input on the signal serves as a buffer too, at a little more input load.
     repeaters = sorted((spare for master in REPEATER_HOPS for spare in free[master]),
@@ -1929,6 +1977,14 @@ def place_patch(gates, plans, base, places, spares, library, log):
         path = chain(starts, nets.point(load), first, 1.0)
         if path is None:
             path = chain(starts, nets.point(load), first, 1 / 0.7)
+        if path is None and repeaters:
+            # A weak driver may have no repeater within its reach: take the nearest one, which keeps its wire shortest
+            nearest = min(manhattan(start, (spare.x, spare.y)) for start in starts for spare in repeaters)
+            path = chain(starts, nets.point(load), nearest + 0.001, 1.0)
+            if path is None:
+                path = chain(starts, nets.point(load), nearest * 0.7 + 0.001, 1 / 0.7)
+            if path:
+                log(f"  the first hop of a connection of {length:.1f} um runs {nearest:.1f} um, beyond its driver's reach")
         if path is None:
             log(f"  warning: no repeater chain for a connection of {length:.1f} um")
             return
