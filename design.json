@@ -53,8 +53,10 @@
     ],
     "inc": [],
     "data": [
+      "tests/cases/busy_flush.hex",
       "tests/cases/calibration.hex",
       "tests/cases/dark_full.hex",
+      "tests/cases/early_sof.hex",
       "tests/cases/frames.hex",
       "tests/cases/gaps.hex",
       "tests/cases/narrow.hex",
@@ -71,12 +73,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=gaps",
+      "+test=gaps,busy_flush",
       "+test=calibration",
       "+test=stalls +seed=1",
       "+test=stalls +seed=2",
       "+test=corners",
-      "+test=frames",
+      "+test=frames,early_sof_config",
       "+test=registers",
       "+test=reset_pix",
       "+test=reset_reg",

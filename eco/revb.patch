@@ -78,14 +78,14 @@
  def case_random():
      source = Source(113)
      table = []
-@@ -939,6 +980,7 @@
+@@ -997,6 +1038,7 @@
      "frames": (case_frames, "four frames whose configuration changes the result of modulation 40"),
      "size_change": (case_size_change, "frame sizes 64 x 8, 128 x 5, 96 x 12 and 64 x 3"),
      "trust": (case_trust, "unflagged pixels below TRUST_MIN blended with the integrated height"),
 +    "full_modulation": (case_full_modulation, "one pixel of M = 255 in a trusted frame, one of M = 254 that stays trusted"),
      "random": (case_random, "three random sizes and configurations with saturated and dark pixels"),
- }
- 
+     "early_sof": (case_early_sof, "for L = 3, 4 and 5: 78 x (4L - 1) then 78 x 2L with every setting changed, 88 x 5L then 88 x (2L + 1)"),
+     "busy_flush": (case_busy_flush, "for L = 3, 4 and 5: two 66 x L frames, whose last rows wait for the flush"),
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -219,6 +219,22 @@
@@ -121,16 +121,16 @@
  
 --- a/tb/haro_hmu_tb.sv
 +++ b/tb/haro_hmu_tb.sv
-@@ -122,7 +122,7 @@
- 
-   // run settings
+@@ -124,7 +124,7 @@
+   string test_list = "workload";
    string test_name = "workload";
+   int only_pair = -1;
 -  string case_dir = "tests/cases";
 +  string case_dir = "build/revb/tests/cases";
    int seed = 1;
    real pix_period = 12.5;
    real reg_offset = 0.0;
-@@ -158,6 +158,10 @@
+@@ -160,6 +160,10 @@
    int next_frame_id = 0;
    int table_choice [int];
  
@@ -141,7 +141,7 @@
    // gate check between frames
    bit gate_check = 1'b0;
    longint gate_window_cycle = 0;
-@@ -453,6 +457,7 @@
+@@ -472,6 +476,7 @@
            lane_head[k] = (lane_head[k] + 1) % QUEUE_DEPTH;
            lane_count[k]--;
            popped++;
@@ -149,7 +149,7 @@
            main_match = height == entry.height && quality == entry.quality;
            alternate_match = entry.alternate && height == entry.alternate_height
                              && quality == entry.alternate_quality;
-@@ -513,6 +518,103 @@
+@@ -532,6 +537,103 @@
      end
    endtask
  
@@ -253,7 +253,7 @@
    // Clock gates between frames
  
    // A back half's gate opens only while a pixel is in that back half or at its input, and between
-@@ -1404,14 +1506,18 @@
+@@ -1590,14 +1692,18 @@
    endtask
  
    task automatic test_corners();
@@ -276,9 +276,9 @@
    task automatic check_flush_wait(int job, int previous);
 --- a/design.json
 +++ b/design.json
-@@ -56,6 +56,7 @@
-       "tests/cases/calibration.hex",
+@@ -58,6 +58,7 @@
        "tests/cases/dark_full.hex",
+       "tests/cases/early_sof.hex",
        "tests/cases/frames.hex",
 +      "tests/cases/full_modulation.hex",
        "tests/cases/gaps.hex",

@@ -926,6 +926,64 @@ def case_random():
     return frames, table, table, describe
 
 
+def swapped_config(frame, config):
+    return Frame(frame.width, frame.height, config, frame.table_index, frame.phase, frame.modulation,
+                 frame.right, frame.left, frame.bottom, frame.top)
+
+
+def changed_results(result, other):
+    return sum(
+        1 for r, c in pixels(result)
+        if (result["height"][r][c], result["quality"][r][c]) != (other["height"][r][c], other["quality"][r][c])
+    )
+
+
+def case_early_sof():
+    source = Source(115)
+    table = drifting_table(source, (3800, 4400), (-200, 200), 8)
+    dark = FrameConfig(mod_min=250, conf_gain=120, trust_min=255, slope_shift=5)
+    bright = FrameConfig(mod_min=3, conf_gain=26, trust_min=20, slope_shift=0)
+    plain = FrameConfig(mod_min=40, conf_gain=48, trust_min=140, slope_shift=3)
+
+    # Keep four frames for each lane count L, in the order 3, 4, 5. The frames of the first pair
+    # differ in every setting, and those of the second pair only in H.
+    frames = []
+    for lanes in (3, 4, 5):
+        frames.append(ordinary_frame(source, 78, 4 * lanes - 1, dark, table))
+        frames.append(ordinary_frame(source, 78, 2 * lanes, bright, table))
+        frames.append(ordinary_frame(source, 88, 5 * lanes, plain, table))
+        frames.append(ordinary_frame(source, 88, 2 * lanes + 1, plain, table))
+
+    def describe(results):
+        tables = (table, table)
+        lines = []
+        for index, lanes in enumerate((3, 4, 5)):
+            first, second, third, fourth = frames[4 * index:4 * index + 4]
+            before = model_result(swapped_config(second, first.config), tables)
+            after = model_result(swapped_config(first, second.config), tables)
+            lines.append(
+                f"L = {lanes}: {first.width} x {first.height} then {second.width} x {second.height}, "
+                f"{changed_results(results[4 * index + 1], before)} of the second frame's results change "
+                f"with the first frame's configuration and {changed_results(results[4 * index], after)} "
+                f"of the first frame's with the second's; {third.width} x {third.height} then "
+                f"{fourth.width} x {fourth.height}"
+            )
+        lines.append(quality_counts(results))
+        return lines
+
+    return frames, table, table, describe
+
+
+def case_busy_flush():
+    source = Source(116)
+    config = FrameConfig(mod_min=32, conf_gain=40, trust_min=150, slope_shift=3)
+    table = drifting_table(source, (3800, 4400), (-200, 200), 8)
+
+    # Keep two frames of W x L for each lane count L, in the order 3, 4, 5
+    frames = [ordinary_frame(source, 66, lanes, config, table) for lanes in (3, 4, 5) for _ in range(2)]
+    return frames, table, table, lambda results: [quality_counts(results)]
+
+
 CASES = {
     "workload": (case_workload, "four 64 x 60 frames of a curved, tilted surface with specular clusters, H a multiple of 3, 4 and 5"),
     "gaps": (case_gaps, "three ordinary 64 x 8 frames for idle gaps and the flush"),
@@ -940,6 +998,8 @@ CASES = {
     "size_change": (case_size_change, "frame sizes 64 x 8, 128 x 5, 96 x 12 and 64 x 3"),
     "trust": (case_trust, "unflagged pixels below TRUST_MIN blended with the integrated height"),
     "random": (case_random, "three random sizes and configurations with saturated and dark pixels"),
+    "early_sof": (case_early_sof, "for L = 3, 4 and 5: 78 x (4L - 1) then 78 x 2L with every setting changed, 88 x 5L then 88 x (2L + 1)"),
+    "busy_flush": (case_busy_flush, "for L = 3, 4 and 5: two 66 x L frames, whose last rows wait for the flush"),
 }
 
 

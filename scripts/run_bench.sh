@@ -8,12 +8,12 @@ build=build/bench
 
 runs=(
   "+test=workload"
-  "+test=gaps"
+  "+test=gaps,busy_flush"
   "+test=calibration"
   "+test=stalls +seed=1"
   "+test=stalls +seed=2"
   "+test=corners"
-  "+test=frames"
+  "+test=frames,early_sof_config"
   "+test=registers"
   "+test=reset_pix"
   "+test=reset_reg"

@@ -121,7 +121,9 @@ module haro_hmu_tb;
   bit failed = 1'b0;
 
   // run settings
+  string test_list = "workload";
   string test_name = "workload";
+  int only_pair = -1;
   string case_dir = "tests/cases";
   int seed = 1;
   real pix_period = 12.5;
@@ -209,6 +211,7 @@ module haro_hmu_tb;
   int job_beat_limit [MAX_JOBS];
   int job_beat_gap [MAX_JOBS];
   int job_size_override [MAX_JOBS];
+  int job_hold_beat [MAX_JOBS];
   bit job_expect [MAX_JOBS];
   bit job_inside_gaps [MAX_JOBS];
   bit job_join [MAX_JOBS];
@@ -235,6 +238,10 @@ module haro_hmu_tb;
   int inside_gap_index = 0;
   realtime source_time = -1.0;
   bit early_sof_sent = 1'b0;
+
+  // output hold
+  bit output_held = 1'b0;
+  longint output_hold_cycle = 0;
 
   // Random numbers
 
@@ -395,7 +402,9 @@ module haro_hmu_tb;
     int stall = 0;
     forever begin
       to_pixel_drive_point();
-      if (ready_percent >= 100) begin
+      if (output_held) begin
+        hgt_out_ready = 1'b0;
+      end else if (ready_percent >= 100) begin
         hgt_out_ready = 1'b1;
       end else if (stall > 0) begin
         stall--;
@@ -406,6 +415,16 @@ module haro_hmu_tb;
       end else begin
         hgt_out_ready = random_below(100) < ready_percent;
       end
+    end
+  endtask
+
+  // Hold hgt_out_ready low from this drive point until released, whatever ready_percent says.
+  // A release takes effect at the next drive point, so that ready never changes under the checker.
+  task automatic hold_output(bit held);
+    output_held = held;
+    if (held) begin
+      hgt_out_ready = 1'b0;
+      output_hold_cycle = pixel_cycle;
     end
   endtask
 
@@ -1003,6 +1022,12 @@ module haro_hmu_tb;
         inside_gap_index++;
         idle_cycles(gap);
       end
+
+      // hold the output from the marked beat
+      if (b == job_hold_beat[job]) begin
+        hold_output(1'b1);
+      end
+
       sof = b == 0 || b == job_early_sof[job];
       early_sof_sent |= b > 0 && sof;
       send_beat(sof, job_beat_gap[job]);
@@ -1041,6 +1066,7 @@ module haro_hmu_tb;
     job_beat_limit[job_count] = -1;
     job_beat_gap[job_count] = 0;
     job_size_override[job_count] = -1;
+    job_hold_beat[job_count] = -1;
     job_expect[job_count] = 1'b1;
     job_inside_gaps[job_count] = 1'b0;
     job_join[job_count] = 1'b0;
@@ -1358,6 +1384,166 @@ module haro_hmu_tb;
     drain();
   endtask
 
+  // Follow the offered beats until one has waited and then been taken. Returns the cycles in which
+  // the first beat and that beat were taken, and how many beats were taken before the wait.
+  task automatic watch_input_wait(output longint first_taken, output longint resumed,
+                                  output int early_taken);
+    bit waited;
+    first_taken = -1;
+    resumed = -1;
+    early_taken = 0;
+    waited = 1'b0;
+    for (int cycle = 0; resumed < 0; cycle++) begin
+      @(negedge clk_pix);
+      if (pix_in_valid === 1'b1 && pix_in_ready === 1'b1) begin
+        if (first_taken < 0) begin
+          first_taken = pixel_cycle;
+        end
+        if (waited) begin
+          resumed = pixel_cycle;
+        end else begin
+          early_taken++;
+        end
+      end else if (pix_in_valid === 1'b1) begin
+        waited = 1'b1;
+      end
+      if (cycle > 2000) begin
+        fail("bench: no offered beat waited behind the flush");
+      end
+    end
+  endtask
+
+  // Read STATUS from the next clk_reg edge, and return the clk_pix cycle of the request
+  task automatic read_status_now(output longint request, output logic [31:0] data);
+    @(posedge clk_reg);
+    request = pixel_cycle;
+    reg_launch_now = 1'b1;
+    reg_read(STATUS, data);
+  endtask
+
+  task automatic test_busy_flush();
+    localparam int IDLE = 30;
+    localparam int OFFER_DELAY = 10;
+    localparam int FIRST_OFFSET = 85;
+    localparam int OFFSETS = 18;
+    localparam int ROUNDS = 5;
+    int base;
+    int offset;
+    int early_taken;
+    int held_reads;
+    int clear_reads;
+    int earliest;
+    int latest;
+    longint tail_cycle;
+    longint request;
+    longint first_taken;
+    longint resumed;
+    logic [31:0] data;
+    string first_clear;
+
+    // load this lane count's frames
+    ready_percent = 100;
+    valid_percent = 100;
+    reg_write(IDLE_LIMIT, IDLE);
+    play_case("busy_flush", -1);
+    base = 2 * (L - 3);
+    if (frame_count != 6 || frame_height[base] != L || frame_height[base + 1] != L
+        || frame_width[base] != frame_width[base + 1]) begin
+      fail("bench: busy_flush.hex does not hold two W x L frames for this lane count");
+    end
+    clear_jobs();
+    add_job(base, -1);
+    write_config(0);
+
+    // read BUSY after an idle start
+    for (int i = 0; i < 8; i++) begin
+      clear_jobs();
+      add_job(base + i % 2, -1);
+      expect_frame(0);
+      fork
+        begin
+          idle_cycles(i % 4);
+          stream_frame(0);
+        end
+        begin
+          wait (job_sof_done[0]);
+          first_taken = accept_cycle;
+          read_status_now(request, data);
+          $display("idle block: STATUS %h requested %0d cycles after the first beat was taken", data,
+                   request - first_taken);
+          if (!data[BUSY]) begin
+            fail($sformatf("STATUS reads %h, requested %0d cycles after an idle block took a beat",
+                           data, request - first_taken));
+          end
+        end
+      join
+      drain();
+    end
+
+    // Leave the input idle after each frame so that a flush runs for its deferred row, offer the
+    // next frame during the flush, and read STATUS at an offset swept across the flush's end. The
+    // offsets repeat in each round with clk_reg at another phase. The flush or a taken beat keeps
+    // the block busy for every read.
+    held_reads = 0;
+    clear_reads = 0;
+    earliest = 1000;
+    latest = -1000;
+    first_clear = "";
+    clear_jobs();
+    add_job(base, -1);
+    expect_frame(0);
+    stream_frame(0);
+    for (int i = 0; i < ROUNDS * OFFSETS; i++) begin
+      offset = FIRST_OFFSET + i % OFFSETS;
+
+      // idle into the flush
+      send_tail();
+      tail_cycle = accept_cycle;
+      idle_cycles(IDLE + OFFER_DELAY - 1);
+
+      // read STATUS near the flush's end
+      clear_jobs();
+      add_job(base + (i + 1) % 2, -1);
+      expect_frame(0);
+      fork
+        stream_frame(0);
+        watch_input_wait(first_taken, resumed, early_taken);
+        begin
+          wait (pixel_cycle >= tail_cycle + IDLE + offset);
+          read_status_now(request, data);
+        end
+      join
+
+      // judge the read
+      $display("flush %0d: STATUS %h, request %0d cycles after idle and %0d from resuming, %0d early beats",
+               i, data, request - tail_cycle, request - resumed, early_taken);
+      if (request >= first_taken && request < resumed) begin
+        held_reads++;
+      end
+      if (!data[BUSY]) begin
+        clear_reads++;
+        if (first_clear == "") begin
+          first_clear = $sformatf("flush %0d, %0d cycles from the input resuming", i,
+                                  request - resumed);
+        end
+      end
+      earliest = int'(request - resumed) < earliest ? int'(request - resumed) : earliest;
+      latest = int'(request - resumed) > latest ? int'(request - resumed) : latest;
+    end
+    finish_input();
+
+    // judge the sweep
+    $display("%0d STATUS reads from %0d to %0d cycles around the input resuming, %0d while beats waited",
+             ROUNDS * OFFSETS, earliest, latest, held_reads);
+    if (clear_reads > 0) begin
+      fail($sformatf("STATUS.BUSY read 0 in %0d of %0d reads with beats in the block (first in %s)",
+                     clear_reads, ROUNDS * OFFSETS, first_clear));
+    end
+    if (held_reads == 0 || earliest > -8 || latest < 0) begin
+      fail("bench: the STATUS reads did not straddle the end of the flush");
+    end
+  endtask
+
   task automatic test_calibration();
     logic [31:0] data;
 
@@ -1517,6 +1703,120 @@ module haro_hmu_tb;
     add_job(3, -1);
     run_jobs();
     drain();
+  endtask
+
+  // Send a frame with pix_in_sof also on one of lane 0's last two beats, and hold the output from
+  // lead beats before lane 0's last one. Write the next frame's configuration while the output
+  // stalls, offer that frame's pix_in_sof beat and let the output go once the beat is taken.
+  // Returns how many of the first frame's beats waited in the input with it, or -1 if the input
+  // had no room for it.
+  task automatic early_sof_attempt(int first, int second, int early_back, int lead,
+                                   output int waiting);
+    localparam int SKID_ENTRIES = 3;
+    int beats;
+    longint write_end;
+
+    clear_jobs();
+    add_job(first, -1);
+    add_job(second, -1);
+    beats = lane0_beats(frame_width[first], frame_height[first]);
+    job_early_sof[0] = beats - early_back;
+    job_hold_beat[0] = beats - 1 - lead;
+    waiting = -1;
+    $display("%0d x %0d, pix_in_sof on lane 0 beat %0d of %0d, output held from beat %0d, then %0d x %0d",
+             frame_width[first], frame_height[first], beats - early_back, beats, beats - 1 - lead,
+             frame_width[second], frame_height[second]);
+
+    // send the first frame
+    write_config(0);
+    expect_frame(0);
+    status_expect[SOF_EARLY] = 1'b1;
+    early_sof_sent = 1'b0;
+    fork
+      stream_frame(0);
+      begin
+        // let the output go if the input fills
+        wait (output_held);
+        while (head_beat < beats && pixel_cycle < output_hold_cycle + 40) begin
+          @(negedge clk_pix);
+        end
+        if (head_beat < beats) begin
+          $display("input full before lane 0's last beat, output resumes");
+          hold_output(1'b0);
+        end
+      end
+    join
+    if (!early_sof_sent) begin
+      fail("bench: the early pix_in_sof was not sent");
+    end
+
+    // configure the second frame
+    write_config(1);
+    write_end = pixel_cycle;
+    $display("second frame configured %0d cycles after the output stopped",
+             write_end - output_hold_cycle);
+
+    // The input takes beats until its skid register is full, so the second frame's beats taken
+    // while the output still stalls tell how many of the first frame's beats wait with them.
+    expect_frame(1);
+    fork
+      stream_frame(1);
+      begin
+        wait (job_sof_done[1] || pixel_cycle > write_end + 20);
+        if (job_sof_done[1] && output_held) begin
+          repeat (8) @(negedge clk_pix);
+          waiting = SKID_ENTRIES - head_beat;
+          $display("next pix_in_sof taken with %0d beats of the first frame waiting, output resumes",
+                   waiting);
+        end else if (output_held) begin
+          $display("next pix_in_sof refused while the output stalls, output resumes");
+        end
+        hold_output(1'b0);
+      end
+    join
+    drain();
+
+    // clear SOF_EARLY for the next pair
+    clear_status(3'b001);
+    check_status();
+  endtask
+
+  // Hold the output from lane 0's second-last beat, which fills the input, then from its last beat,
+  // which leaves room for the next pix_in_sof beat behind the first frame's last beats.
+  task automatic early_sof_pair(int first, int second, int early_back);
+    int waiting;
+    bit formed;
+    formed = 1'b0;
+    for (int lead = 1; lead >= 0; lead--) begin
+      early_sof_attempt(first, second, early_back, lead, waiting);
+      formed |= waiting >= early_back;
+    end
+    if (!formed) begin
+      fail($sformatf("bench: no pix_in_sof was taken with the first frame's last %0d beats waiting",
+                     early_back));
+    end
+  endtask
+
+  task automatic test_early_sof_config();
+    int base;
+
+    // load this lane count's frames
+    ready_percent = 100;
+    valid_percent = 100;
+    play_case("early_sof", -1);
+    base = 4 * (L - 3);
+    if (frame_count != 12 || frame_height[base] != 4 * L - 1 || frame_height[base + 1] != 2 * L
+        || frame_height[base + 2] != 5 * L || frame_height[base + 3] != 2 * L + 1) begin
+      fail("bench: early_sof.hex does not hold this lane count's frames");
+    end
+
+    // change every setting, then only H
+    for (int pair = 0; pair < 4; pair++) begin
+      if (only_pair < 0 || only_pair == pair) begin
+        $display("pair %0d", pair);
+        early_sof_pair(base + 2 * (pair / 2), base + 2 * (pair / 2) + 1, 1 + pair % 2);
+      end
+    end
   endtask
 
   task automatic test_registers();
@@ -1979,11 +2279,33 @@ module haro_hmu_tb;
 
   // Run
 
+  task automatic run_test(string name);
+    test_name = name;
+    $display("running %s", name);
+    case (name)
+      "workload": test_workload();
+      "gaps": test_gaps();
+      "calibration": test_calibration();
+      "stalls": test_stalls();
+      "corners": test_corners();
+      "frames": test_frames();
+      "registers": test_registers();
+      "reset_pix": test_reset_pix();
+      "reset_reg": test_reset_reg();
+      "reset_both": test_reset_both();
+      "early_sof_config": test_early_sof_config();
+      "busy_flush": test_busy_flush();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   initial begin
     string text;
+    int start;
 
     // read the run's settings
-    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("pair=%d", only_pair));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cases=%s", case_dir));
     gate_check = $test$plusargs("gate_check");
@@ -1999,7 +2321,7 @@ module haro_hmu_tb;
       random_state = 1;
     end
     reg_offset = real'((seed * 7919) % 500) / 10.0;
-    $display("test %s seed %0d period %0.3f ns lanes %0d clk_reg offset %0.1f ns", test_name,
+    $display("test %s seed %0d period %0.3f ns lanes %0d clk_reg offset %0.1f ns", test_list,
              seed, pix_period, L, reg_offset);
 
     // start clocks, watchdog and the output side
@@ -2011,19 +2333,17 @@ module haro_hmu_tb;
     join_none
     initial_reset();
 
-    case (test_name)
-      "workload": test_workload();
-      "gaps": test_gaps();
-      "calibration": test_calibration();
-      "stalls": test_stalls();
-      "corners": test_corners();
-      "frames": test_frames();
-      "registers": test_registers();
-      "reset_pix": test_reset_pix();
-      "reset_reg": test_reset_reg();
-      "reset_both": test_reset_both();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // run the listed tests in turn
+    start = 0;
+    for (int i = 0; i <= test_list.len(); i++) begin
+      if (i == test_list.len() || test_list.getc(i) == ",") begin
+        if (start > 0) begin
+          drain();
+        end
+        run_test(test_list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
 
     // every run ends drained and checked
     drain();
