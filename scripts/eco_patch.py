@@ -32,12 +32,10 @@ SELF_TEST_CASES = (
                               "tie\t_6_\tA\tspare_a_lo", "tie\t_6_\tB\tspare_a_lo")),
     # The same change with the second cluster 160 um further east and the flag's register at 400 um: the patch goes to
     # the second cluster, and a spare AND in the first, with both inputs on the signal, repeats the NAND of the taps
-    # near it on its way there. The scan path already takes mod_q[3] out to the flag's register, beyond its flip-flop's
-    # reach, so its tap gets a spare OR as a repeater beside the driver.
+    # near it on its way there.
     ("far", "flag", "pass", ("# point\tlane.flag_q", "use_spare\tspare_a_3\tsky130_fd_sc_hd__and2_1",
-                             "connect\tspare_a_4\tA\tlane.mod_q[3]_q", "connect\tspare_a_1\tB\teco_net_2",
-                             "connect\tspare_a_3\tA\teco_net_3", "connect\tspare_a_3\tB\teco_net_3",
-                             "connect\tspare_b_2\tB\teco_net_4")),
+                             "connect\tspare_a_3\tA\teco_net_2", "connect\tspare_a_3\tB\teco_net_2",
+                             "connect\tspare_b_2\tB\teco_net_3")),
     ("parity", "parity", "fail", ("no free spare left of sky130_fd_sc_hd__",)),
 )
 
@@ -1715,6 +1713,9 @@ REPEATER_HOPS = {f"sky130_fd_sc_hd__{name}": hop for name, hop in
                   ("and4_1", 35.0), ("or4_1", 35.0))}
 SEARCH_PASSES = 40
 
+# About 2.3 fF of input pin over 0.18 fF/um
+PIN_WIRE = 13.0
+
 
 def manhattan(left, right):
     return abs(left[0] - right[0]) + abs(left[1] - right[1])
@@ -1942,7 +1943,10 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
 
     def chain(starts, end, first, stretch):
         # Shortest path from any start over free repeaters, with no hop longer than its driver's reach times stretch
+        # Each input pin of a repeater beyond the first loads its driver like PIN_WIRE um of wire.
         nodes = list(starts) + [(spare.x, spare.y) for spare in repeaters] + [end]
+        extra = [0.0] * len(starts) + [PIN_WIRE * (len(library.cells[spare.master].inputs()) - 1)
+                                       for spare in repeaters] + [0.0]
         origin = len(starts)
         goal = len(nodes) - 1
         done = [False] * len(nodes)
@@ -1962,7 +1966,7 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
                     continue
                 step = manhattan(nodes[index], nodes[other])
                 hop = 0.0 if other == goal else REPEATER_HOPS[repeaters[other - origin].master]
-                if step <= reach and cost[index] + step + hop < cost[other]:
+                if step + extra[other] <= reach and cost[index] + step + hop < cost[other]:
                     cost[other] = cost[index] + step + hop
                     back[other] = index
         path = []
@@ -1974,12 +1978,15 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
 
     def repeat(source, starts, load, length, first):
         # Where the reach with its margin finds no chain, the margin is given up before the connection is left long
+        nearest = None
         path = chain(starts, nets.point(load), first, 1.0)
         if path is None:
             path = chain(starts, nets.point(load), first, 1 / 0.7)
         if path is None and repeaters:
             # A weak driver may have no repeater within its reach: take the nearest one, which keeps its wire shortest
-            nearest = min(manhattan(start, (spare.x, spare.y)) for start in starts for spare in repeaters)
+            nearest = min(manhattan(start, (spare.x, spare.y)) +
+                          PIN_WIRE * (len(library.cells[spare.master].inputs()) - 1)
+                          for start in starts for spare in repeaters)
             path = chain(starts, nets.point(load), nearest + 0.001, 1.0)
             if path is None:
                 path = chain(starts, nets.point(load), nearest * 0.7 + 0.001, 1 / 0.7)
@@ -1987,6 +1994,9 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
                 log(f"  the first hop of a connection of {length:.1f} um runs {nearest:.1f} um, beyond its driver's reach")
         if path is None:
             log(f"  warning: no repeater chain for a connection of {length:.1f} um")
+            return
+        if not path and nearest is not None:
+            log(f"  a connection of {length:.1f} um is left without repeaters, since no repeater stands nearer its driver than the load")
             return
         if not path:
             log(f"  a connection of {length:.1f} um is left without repeaters, within the reach without its margin")
