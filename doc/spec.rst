@@ -404,8 +404,10 @@ select in one stage.
 
 The port budgets leave 7.5 ns inside the block at ``pix_in_`` and 6.9 ns at
 ``hgt_out_``, counted from the mean clock arrival at the registers. Every
-input lands in a register after at most a few gates (the input skid count
-and the advance decision), and every output comes from a flip-flop. The
+input lands in a register or a clock gate within the cycle, and every
+output comes from a flip-flop. The longest input path runs from
+``pix_in_valid`` through the push decode to the clock gate of the skid
+entries' configurations, which load only for sof beats. The
 register port is registered on ``clk_reg`` in both directions, so its 25 ns
 budgets end at ``clk_reg`` flip-flops. Only held data crosses into
 ``clk_pix``, and every crossing is bounded by one ``clk_pix`` period with
@@ -474,13 +476,15 @@ centre, in the gaps between the south-western SRAMs and the SRAM channels.
 The grid ignores where the logic is, so 11 of the 148 clusters have no
 logic cell within 100 um (R16), most of them east of the back halves.
 
-Revision B is made on these spares (eco/README.rst). In R21, on release
-1.3's base, its patch takes 50 of them: 12 for the logic, 36 repeaters
-(``buf_1`` 18, or an AND or OR with every input on the signal) that keep
-each connection within its driver's reach at the slow corner, and 2 that
-split connections breaking the antenna rule (4, then 1, then 0 violations
-over three rounds). In R18 it took 48 (12, 33 and 3). Release 1.3 keeps
-the same placement, so the spare grid is unchanged.
+Revision B is made on these spares (eco/README.rst). In R22, on release
+1.4's base, its patch takes 55 of them: 12 for the logic, 40 repeaters
+(``buf_1`` 20, or an AND or OR with every input on the signal) that keep
+most connections within their driver's reach at the slow corner, and 3
+that split connections breaking the antenna rule (1, 1, 1 and then 0
+violations over four rounds). In R21 it took 50 (12, 36 and 2). The grid
+is the same, but release 1.4's placement puts the flag logic of lanes 0
+and 2 about 100 um from the nearest cluster, beyond the reach of the
+``o41ai_1`` that drives it.
 
 The spare flip-flops stay out of the scan chains and the clock tree. The
 placed-design check counts them apart from the chains and fails on any

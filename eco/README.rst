@@ -35,13 +35,19 @@ input on its cluster's tie net) and every instance's place, and calls
    pins whose next value differs;
 2. finds, for each of them, the smallest cover of the new function over
    nets that the base netlist already has, and maps it with ABC onto the
-   masters that free spares offer;
+   masters that free spares offer. A cover that taps no net driven by a
+   gate with three or four transistors in series at its output is taken
+   over a smaller one that does;
 3. places the patch: each gate goes to the free spare of its master that
-   makes the patch's wiring shortest, and every connection that is longer
-   than its driver can drive at the slow corner within the slew limit gets
-   a chain of free spare repeaters (``buf_1``, or an AND or OR with every
-   input on the signal). A new load on an old net is counted from that
-   net's driver, so that its branch joins the wire near the driver;
+   makes the patch's wiring shortest, and each tap of an old signal then
+   moves to the buffered copy of that signal whose driver reaches the gate
+   best. Every connection that is longer than its driver can drive at the
+   slow corner within the slew limit gets a chain of free spare repeaters
+   (``buf_1``, or an AND or OR with every input on the signal, each input
+   beyond the first counted as 13 um of wire). A new load on an old net is
+   counted from that net's driver, so that its branch joins the wire near
+   the driver. Where a weak driver has no repeater within its reach, the
+   nearest one is taken;
 4. checks the patched netlist against the patched copy on two sets of
    random vectors and proves the changed points equal with a SAT run, and
    only then writes the edit list.

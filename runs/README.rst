@@ -6,8 +6,9 @@ corner in ns, hold is the worst hold slack at the fast corner in ns, and
 area is the standard-cell area in um2 without the SRAMs. From R05 on, the
 figures are the sign-off run's, with extracted parasitics, and DRC is the
 count of the sign-off deck. ``signoff.csv`` holds the figures of the last
-recorded sign-off runs, R21's for both revisions (runs/r19_release.rst). R19
-and R19-2 carry their ECO check's own figures. R09, R11, R12 and R12-E carry their ECO
+recorded sign-off runs, R22's at c8d72a5 for both revisions (runs/r22_input_stage.rst).
+R19, R19-2 and R22-B2 carry their ECO check's own figures. Revision A's
+sign-off at c8d72a5 gave the figures of its sign-off at a8f9652. R09, R11, R12 and R12-E carry their ECO
 check's own figures. R12-E is the ECO stage of 1fb359b alone, run again on
 R12's routed database (runs/r14_repeat.rst).
 
@@ -41,4 +42,9 @@ R19-2  bc8e945  ECO, 94 violations   +0.801        +0.026
 R20    bc8e945  routing, stopped                          0
 R21    24f1b25  A open, B pass       +0.779 0.00   +0.055 0         0     382,584
 R21-B  24f1b25  revision B, sign-off +0.775 0.00   +0.054 0         0     382,584
+R22    ef1e5e0  global route, stop                        6
+R22    a8f9652  A open, B fail       +0.305 0.00   +0.049 0         0     391,875
+R22-B  a8f9652  revision B, fail     -0.271        +0.049 0         0     391,875
+R22-B2 a9c61f1  B ECO, stopped       +0.302        +0.049
+R22-B3 c8d72a5  revision B, fail     +0.302 0.00   +0.049 0         0     391,875
 ====== ======== ==================== ====== ====== ====== ========= ===== ========
