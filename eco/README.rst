@@ -44,10 +44,16 @@ input on its cluster's tie net) and every instance's place, and calls
    best. Every connection that is longer than its driver can drive at the
    slow corner within the slew limit gets a chain of free spare repeaters
    (``buf_1``, or an AND or OR with every input on the signal, each input
-   beyond the first counted as 13 um of wire). A new load on an old net is
-   counted from that net's driver, so that its branch joins the wire near
-   the driver. Where a weak driver has no repeater within its reach, the
-   nearest one is taken;
+   beyond the first counted as 13 um of wire), with no hop longer than the
+   reach of the cell that drives it. A new load on an old net is counted
+   from that net's driver, so that its branch joins the wire near the
+   driver. Where the old net's wire leaves its driver less reach than the
+   nearest free repeater stands away, that repeater is taken, if it lies
+   within the driver's reach. A patch that would need any connection
+   beyond its driver's reach is not made: the engine stops with an error.
+   The repeaters on the fine lattice of revision A's spares (specification,
+   Spare cells) put one within 30 um of every logic cell, inside the 40 um
+   reach of the weakest gates;
 4. checks the patched netlist against the patched copy on two sets of
    random vectors and proves the changed points equal with a SAT run, and
    only then writes the edit list.
@@ -60,9 +66,13 @@ is split at a spare repeater, and on an old net a spare within 20 um of
 the pin joins all its inputs to the net, which adds gate area to the
 piece of wire that the pin sees. No cell is added, moved or resized.
 
-``python3 scripts/eco_patch.py --self-test`` runs three cases from
+``python3 scripts/eco_patch.py --self-test`` runs four cases from
 ``tests/cases/eco_patch``: a patch that passes, the same patch with its
-register 400 um away, which needs a repeater, and a patch too large for
-the spares, which must fail. With the reach taken as unlimited, so that
-no repeater is placed, the ``far`` case fails (``2 passed, 1 failed``; a
-scratch copy of the engine at 4777f0b).
+register 400 um away, which needs a repeater, a patch too large for the
+spares, which must fail, and the far patch with its register at 900 um
+and no repeater within reach on the way, which must fail too. With the
+reach taken as unlimited, so that no repeater is placed, the ``far`` case
+fails (``2 passed, 1 failed``; a scratch copy of the engine at 4777f0b).
+The engine of 2169417, which only warned where no chain within the reach
+existed, makes the ``gap`` patch with four connections of 688 to 887 um
+left long, so that case fails on it (``3 passed, 1 failed``).

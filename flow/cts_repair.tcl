@@ -312,6 +312,150 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# Take the tree builder's delay buffers off the branches that end later than every branch without one
+# The builder lines each gated tree up with delay buffers ahead of its gate, and in R22 the skid entries' configuration
+# registers, three delay buffers below the trunk, ended 0.33 ns after the latest leaf that has none (4.04 ns routed).
+# A delay buffer comes out only where every leaf below it stays no earlier than the earliest leaf of the tree, so the
+# spread does not grow; the rounds below then delay the early leaves to the new latest. Timing repair afterwards
+# meets the setup of the clock gates' enables, which now see their clock earlier.
+proc clock_driver {inst} {
+  foreach pin {A CLK} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      set driver [[$iterm getNet] getFirstOutput]
+      return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+    }
+  }
+  return NULL
+}
+
+proc is_clock_gate {inst} {
+  return [string match *__sdlclkp_* [[$inst getMaster] getName]]
+}
+
+# The earliest and latest register clock arrivals of clk_pix under each leaf buffer
+proc leaf_span {} {
+  set span {}
+  foreach pin [all_registers -clock clk_pix -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![string is double -strict $arrival] || $arrival < 0 || ![llength $driver]} {
+      continue
+    }
+    set leaf [get_full_name [get_cells -of_objects $driver]]
+    if {[dict exists $span $leaf]} {
+      lassign [dict get $span $leaf] early late
+      dict set span $leaf [list [expr {min($early, $arrival)}] [expr {max($late, $arrival)}]]
+    } else {
+      dict set span $leaf [list $arrival $arrival]
+    }
+  }
+  return $span
+}
+
+# The leaf buffers in the tree below a clock buffer
+proc leaves_below {inst span} {
+  set leaves {}
+  set pending [list [output_net $inst]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[dict exists $span [$load getName]]} {
+        lappend leaves [$load getName]
+      }
+      if {[is_clock_gate $load]} {
+        lappend pending [[$load findITerm GCLK] getNet]
+      } elseif {[is_clock_buffer $load]} {
+        lappend pending [output_net $load]
+      }
+    }
+  }
+  return $leaves
+}
+
+set trimmed 0
+set block [ord::get_db_block]
+for {set round 0} {$round < 12} {incr round} {
+  set span [leaf_span]
+  set own 0.0
+  set earliest 1e9
+  set latest 0.0
+  set late {}
+  dict for {leaf times} $span {
+    lassign $times early last
+    set earliest [expr {min($earliest, $early)}]
+    set latest [expr {max($latest, $last)}]
+    set path {}
+    set inst [sta::sta_to_db_inst [get_cells $leaf]]
+    while {$inst ne "NULL" && [llength $path] < 64} {
+      lappend path [$inst getName]
+      set inst [clock_driver $inst]
+    }
+    set buffers [lsearch -all -inline -glob $path delaybuf_*]
+    if {![llength $buffers]} {
+      set own [expr {max($own, $last)}]
+    } else {
+      lappend late [list $last $leaf $path [lindex $buffers 0]]
+    }
+  }
+  # A buffer on the path of one taken out this round waits for the next, since its leaves' arrivals have changed
+  set blocked {}
+  set refused {}
+  set count 0
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry last leaf path name
+    if {$last <= $own + 0.02} {
+      break
+    }
+    if {[dict exists $refused $name] || [llength [lmap cell $path {expr {[dict exists $blocked $cell] ? $cell : [continue]}}]]} {
+      continue
+    }
+    set buffer [$block findInst $name]
+    set delay [expr {[get_property [get_pins $name/X] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+    set first 1e9
+    foreach cell [leaves_below $buffer $span] {
+      set first [expr {min($first, [lindex [dict get $span $cell] 0])}]
+    }
+    if {$first - $delay < $earliest} {
+      dict set refused $name 1
+      continue
+    }
+    foreach cell [lsearch -all -inline -glob $path delaybuf_*] {
+      dict set blocked $cell 1
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [output_net $buffer]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    utl::info FLW 956 [format "%s taken out (%.3f ns) above leaf %s at %.3f ns, earliest leaf below it then %.3f ns" \
+      $name $delay $leaf $last [expr {$first - $delay}]]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    incr trimmed
+    incr count
+  }
+  utl::info FLW 958 [format "Trim round %d: leaves %.3f to %.3f ns, latest without a delay buffer %.3f ns, %d delay buffers taken out" \
+    $round $earliest $latest $own $count]
+  if {!$count} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 959 "$trimmed delay buffers taken out"
+
 # Delay the leaf buffers whose registers the tree clocks earliest
 # The tree builder balances each gated tree's mean arrival, so the earliest leaves run well ahead of the latest. A small buffer ahead of each early leaf, in up to six rounds, brings the spread near 0.3 ns (the gates' output buffers above make the gated trees up to 0.8 ns early, and each round takes some 0.15 ns off), which leaves routing some 0.2 ns before the 0.6 ns target.
 proc leaf_arrivals {} {

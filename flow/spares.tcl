@@ -56,6 +56,7 @@ proc kit_width {kit} {
 # Place each cluster in one row at its grid point, tie cell first
 # Every input is tied to the tie cell's low output and every output stays open. The combinational spares are dont_touch. The flip-flops stay free, because a dont_touch flip-flop stops the tree builder.
 set clusters {}
+set cluster_boxes {}
 set untouchable {}
 set tie_nets {}
 set counts {}
@@ -72,6 +73,7 @@ for {set column 0} {$column < $columns} {incr column} {
       continue
     }
     set prefix [format "spare_c%02d_r%02d" $column $row]
+    set x0 $x
     set tie [odb::dbInst_create $block [$db findMaster sky130_fd_sc_hd__conb_1] ${prefix}_tie]
     set low [odb::dbNet_create $block ${prefix}_lo]
     [$tie findITerm LO] connect $low
@@ -100,8 +102,77 @@ for {set column 0} {$column < $columns} {incr column} {
       incr index
     }
     lappend clusters [list $center_x $center_y]
+    lappend cluster_boxes [list [expr {$x0 - $site_width}] $y [expr {$x + $site_width}] [expr {$y + $row_height}]]
   }
 }
+
+# Repeaters on a fine grid over the logic
+# A gate with three or four transistors in series at its output drives about 40 um of wire at the slow corner within
+# the slew limit, so the clusters above, up to 100 um away, leave such a driver no repeater within its reach (R22's
+# revision B). A buf_1 with its own tie cell stands at each point of a chessboard lattice of pitch fine_pitch whose
+# diamond of Manhattan radius fine_pitch holds logic, which puts every logic cell within that radius of one.
+set fine_pitch 30.0
+set fine_step [expr {round($fine_pitch * $dbu)}]
+foreach cluster_box $cluster_boxes {
+  lappend keepouts $cluster_box
+}
+set needed {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]] || [string match *__conb_* [$master getName]]
+      || [llength [lsearch -all -exact [lmap mterm [$master getMTerms] {$mterm getSigType}] SIGNAL]] == 0} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set u [expr {($x - [$core xMin]) / double($fine_step)}]
+  set v [expr {($y - [$core yMin]) / double($fine_step)}]
+  set m [expr {int(floor($u))}]
+  set n [expr {int(floor($v))}]
+  # Of the square's four corners, the two on the lattice lie on one diagonal
+  if {($m + $n) % 2 == 0} {
+    set corner [expr {($u - $m) + ($v - $n) <= 1.0 ? [list $m $n] : [list [expr {$m + 1}] [expr {$n + 1}]]}]
+  } else {
+    set corner [expr {($m + 1 - $u) + ($v - $n) <= 1.0 ? [list [expr {$m + 1}] $n] : [list $m [expr {$n + 1}]]}]
+  }
+  dict incr needed $corner
+}
+set fine 0
+set fine_skipped 0
+set fine_uncovered 0
+set buffer_master [$db findMaster sky130_fd_sc_hd__buf_1]
+set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
+set fine_width [expr {[$tie_master getWidth] + [$buffer_master getWidth]}]
+foreach corner [lsort -dictionary [dict keys $needed]] {
+  lassign $corner m n
+  set center_x [expr {[$core xMin] + $m * $fine_step}]
+  set center_y [expr {[$core yMin] + $n * $fine_step}]
+  set x [expr {[$core xMin] + round(($center_x - $fine_width / 2.0 - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + round(($center_y - $row_height / 2.0 - [$core yMin]) / $row_height) * $row_height}]
+  set box [list $x $y [expr {$x + $fine_width}] [expr {$y + $row_height}]]
+  if {$x < [$core xMin] || $y < [$core yMin] || [lindex $box 2] > [$core xMax] || [lindex $box 3] > [$core yMax]
+      || [overlaps $box $keepouts]} {
+    incr fine_skipped
+    incr fine_uncovered [dict get $needed $corner]
+    continue
+  }
+  set prefix [format "spare_f%03d_%03d" $m $n]
+  set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
+  set low [odb::dbNet_create $block ${prefix}_lo]
+  [$tie findITerm LO] connect $low
+  $tie setLocation $x $y
+  $tie setPlacementStatus PLACED
+  set spare [odb::dbInst_create $block $buffer_master ${prefix}_0]
+  [$spare findITerm A] connect $low
+  $spare setLocation [expr {$x + [$tie_master getWidth]}] $y
+  $spare setPlacementStatus PLACED
+  lappend untouchable $tie $spare
+  lappend tie_nets $low
+  dict incr counts buf_1
+  set spare_area [expr {$spare_area + [$buffer_master getWidth] * [$buffer_master getHeight] / double($dbu * $dbu)}]
+  incr fine
+}
+utl::info FLW 947 [format "Spares: %d repeaters on a %.0f um lattice over the logic; %d lattice points fall in keep-outs, which leaves %d logic cells whose nearest lattice point has no repeater" \
+  $fine $fine_pitch $fine_skipped $fine_uncovered]
 
 # Connect supplies before dont_touch, which global_connect skips
 global_connect
@@ -146,8 +217,8 @@ foreach inst [$block getInsts] {
   }
   incr measured
 }
-utl::info FLW 961 [format "Spares: %d cells in %d clusters on a %.1f by %.1f um grid, %.0f um2, %.2f%% of %.0f um2 of cells" \
-  $total [llength $clusters] [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] $spare_area \
+utl::info FLW 961 [format "Spares: %d cells, %d of them on the lattice and the rest in %d clusters on a %.1f by %.1f um grid, %.0f um2 with their tie cells left out, %.2f%% of %.0f um2 of cells" \
+  $total $fine [llength $clusters] [expr {$pitch_x / $dbu}] [expr {$pitch_y / $dbu}] $spare_area \
   [expr {100.0 * $spare_area / $logic_area}] $logic_area]
 utl::info FLW 962 [format "Spares: %d of %d logic cells lie over %.0f um from a cluster's centre, the farthest %.1f um" \
   $beyond $measured $reach $farthest]

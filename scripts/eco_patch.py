@@ -10,6 +10,7 @@ import shutil
 import subprocess
 import sys
 import time
+import heapq
 from collections import Counter, defaultdict
 
 HELD_LOW = ("scan_en", "scan_mode")
@@ -37,6 +38,9 @@ SELF_TEST_CASES = (
                              "connect\tspare_a_3\tA\teco_net_2", "connect\tspare_a_3\tB\teco_net_2",
                              "connect\tspare_b_2\tB\teco_net_3")),
     ("parity", "parity", "fail", ("no free spare left of sky130_fd_sc_hd__",)),
+    # The far case with the second cluster 500 um further east and the register at 900 um: no repeater stands within
+    # reach of the first cluster on the way, so the patch must not be made.
+    ("gap", "flag", "fail", ("no chain of free repeaters within reach",)),
 )
 
 
@@ -1784,6 +1788,7 @@ class PatchNets:
                 self.add_load(("gate", plan["high_gate"]), ("fixed", location_of(places, instance), plan, instance,
                                                            "high"))
         self.tap_reach = {}
+        self.full_reach = {}
         for net in self.base_loads:
             points = []
             for instance, pin in base.loads.get(net, []) + [base.drivers.get(net, ("port", None))]:
@@ -1801,6 +1806,7 @@ class PatchNets:
                 self.fixed[net] = points
                 reach = UNKNOWN_REACH
             self.tap_reach[net] = max(TAP_FLOOR, reach - tree_length(points))
+            self.full_reach[net] = reach
 
     def add_load(self, source, load):
         kind, value = source
@@ -1941,34 +1947,45 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
                        key=lambda spare: spare.name)
     added = []
 
-    def chain(starts, end, first, stretch):
-        # Shortest path from any start over free repeaters, with no hop longer than its driver's reach times stretch
-        # Each input pin of a repeater beyond the first loads its driver like PIN_WIRE um of wire.
+    def chain(starts, end, first):
+        # Shortest path from any start over free repeaters, with no hop longer than its driver's reach
+        # Each input pin of a repeater beyond the first loads its driver like PIN_WIRE um of wire. Repeaters are
+        # bucketed by place, so that each step looks only at those within the longest reach.
         nodes = list(starts) + [(spare.x, spare.y) for spare in repeaters] + [end]
         extra = [0.0] * len(starts) + [PIN_WIRE * (len(library.cells[spare.master].inputs()) - 1)
                                        for spare in repeaters] + [0.0]
         origin = len(starts)
         goal = len(nodes) - 1
-        done = [False] * len(nodes)
+        span = max([first] + [reach_of(spare.master) for spare in repeaters])
+        buckets = defaultdict(list)
+        for index in range(origin, len(nodes)):
+            buckets[(int(nodes[index][0] // span), int(nodes[index][1] // span))].append(index)
         cost = [0.0] * origin + [float("inf")] * (len(nodes) - origin)
         back = [None] * len(nodes)
-        while True:
-            index = min((item for item in range(len(nodes)) if not done[item]), key=lambda item: cost[item],
-                        default=None)
-            if index is None or cost[index] == float("inf"):
-                return None
+        done = [False] * len(nodes)
+        heap = [(0.0, index) for index in range(origin)]
+        while heap:
+            value, index = heapq.heappop(heap)
+            if done[index] or value > cost[index]:
+                continue
             if index == goal:
                 break
             done[index] = True
-            reach = stretch * (first if index < origin else reach_of(repeaters[index - origin].master))
-            for other in range(origin, len(nodes)):
-                if done[other]:
-                    continue
-                step = manhattan(nodes[index], nodes[other])
-                hop = 0.0 if other == goal else REPEATER_HOPS[repeaters[other - origin].master]
-                if step + extra[other] <= reach and cost[index] + step + hop < cost[other]:
-                    cost[other] = cost[index] + step + hop
-                    back[other] = index
+            reach = first if index < origin else reach_of(repeaters[index - origin].master)
+            column, row = int(nodes[index][0] // span), int(nodes[index][1] // span)
+            for near_column in (column - 1, column, column + 1):
+                for near_row in (row - 1, row, row + 1):
+                    for other in buckets.get((near_column, near_row), ()):
+                        if done[other]:
+                            continue
+                        step = manhattan(nodes[index], nodes[other])
+                        hop = 0.0 if other == goal else REPEATER_HOPS[repeaters[other - origin].master]
+                        if step + extra[other] <= reach and cost[index] + step + hop < cost[other]:
+                            cost[other] = cost[index] + step + hop
+                            back[other] = index
+                            heapq.heappush(heap, (cost[other], other))
+        if cost[goal] == float("inf"):
+            return None
         path = []
         index = back[goal]
         while index is not None and index >= origin:
@@ -1976,31 +1993,26 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
             index = back[index]
         return list(reversed(path))
 
-    def repeat(source, starts, load, length, first):
-        # Where the reach with its margin finds no chain, the margin is given up before the connection is left long
-        nearest = None
-        path = chain(starts, nets.point(load), first, 1.0)
-        if path is None:
-            path = chain(starts, nets.point(load), first, 1 / 0.7)
-        if path is None and repeaters:
-            # A weak driver may have no repeater within its reach: take the nearest one, which keeps its wire shortest
+    def repeat(source, starts, load, length, first, full):
+        # A tapped driver whose old wire leaves it no reach takes the nearest repeater, within its reach without that wire
+        path = chain(starts, nets.point(load), first)
+        if path is None and source[0] == "base" and repeaters:
             nearest = min(manhattan(start, (spare.x, spare.y)) +
                           PIN_WIRE * (len(library.cells[spare.master].inputs()) - 1)
                           for start in starts for spare in repeaters)
-            path = chain(starts, nets.point(load), nearest + 0.001, 1.0)
-            if path is None:
-                path = chain(starts, nets.point(load), nearest * 0.7 + 0.001, 1 / 0.7)
-            if path:
-                log(f"  the first hop of a connection of {length:.1f} um runs {nearest:.1f} um, beyond its driver's reach")
-        if path is None:
-            log(f"  warning: no repeater chain for a connection of {length:.1f} um")
-            return
-        if not path and nearest is not None:
-            log(f"  a connection of {length:.1f} um is left without repeaters, since no repeater stands nearer its driver than the load")
-            return
+            if nearest <= full:
+                path = chain(starts, nets.point(load), nearest + 0.001)
+                if path == []:
+                    log(f"  a connection of {length:.1f} um from {source[1]} stays without repeaters: it is beyond the "
+                        f"{first:.1f} um that its old wire leaves, within its {full:.1f} um reach, and no repeater "
+                        f"stands nearer")
+                    return
+                if path:
+                    log(f"  the first hop of a connection of {length:.1f} um from {source[1]} runs {nearest:.1f} um, "
+                        f"beyond the {first:.1f} um that its old wire leaves and within its {full:.1f} um reach")
         if not path:
-            log(f"  a connection of {length:.1f} um is left without repeaters, within the reach without its margin")
-            return
+            name = source[1] if source[0] == "base" else source[1]["spare"].name
+            raise EcoError(f"no chain of free repeaters within reach for a connection of {length:.1f} um from {name}")
         previous = source
         for spare in path:
             repeaters.remove(spare)
@@ -2027,22 +2039,25 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
         staying = sorted(loads, key=lambda load: manhattan(start, nets.point(load)))
         while staying and tree_length([start] + [nets.point(load) for load in staying]) > reach:
             load = staying.pop()
-            long.append((manhattan(start, nets.point(load)), len(long), ("gate", gate), [start], load, reach))
+            long.append((manhattan(start, nets.point(load)), len(long), ("gate", gate), [start], load, reach, reach))
     for net in sorted(nets.base_loads):
         for load in nets.base_loads[net]:
             length = min((manhattan(nets.point(load), other) for other in nets.fixed[net]), default=0.0)
             if length > nets.tap_reach[net]:
-                long.append((length, len(long), ("base", net), nets.fixed[net], load, nets.tap_reach[net]))
+                long.append((length, len(long), ("base", net), nets.fixed[net], load, nets.tap_reach[net],
+                             nets.full_reach[net]))
     # The weakest first hops go first, since they can use only the repeaters closest to their driver; then the longest
-    for length, _, source, starts, load, reach in sorted(long, key=lambda item: (item[5], -item[0], item[1])):
-        repeat(source, starts, load, length, reach)
+    for length, _, source, starts, load, reach, full in sorted(long, key=lambda item: (item[5], -item[0], item[1])):
+        repeat(source, starts, load, length, reach, full)
     if added:
         log(f"repeater chains: {len(added)} spares, " +
             ", ".join(f"{master.split('__')[-1]} {count}" for master, count in
                       sorted(Counter(gate["master"] for gate in added).items())))
     gates = order_gates(gates + added)
 
-    # Report the longest connection that is left, and each one beyond its driver's reach
+    # No connection of the patch may be longer than its driver's reach
+    # A new load on an old net may stand beyond what the old wire leaves of the driver's reach only where no repeater
+    # stands nearer (above), and never beyond the reach itself.
     nets = PatchNets(gates, plans, base, places)
     longest = 0.0
     for gate in gates:
@@ -2050,13 +2065,15 @@ def place_patch(gates, plans, base, places, spares, library, log, copies):
         length = tree_length(points)
         longest = max(longest, length)
         if length > reach_of(gate["master"]):
-            log(f"  warning: {gate['spare'].name} drives {length:.1f} um, beyond its reach")
+            raise EcoError(f"{gate['spare'].name} ({gate['master']}) would drive {length:.1f} um, beyond its "
+                           f"{reach_of(gate['master']):.0f} um reach")
     for net, loads in nets.base_loads.items():
         for point in sorted({nets.point(load) for load in loads}):
             length = min((manhattan(point, other) for other in nets.fixed[net]), default=0.0)
             longest = max(longest, length)
-            if length > nets.tap_reach[net]:
-                log(f"  warning: a new load of {net} stands {length:.1f} um from its driver, beyond the reach")
+            if length > nets.full_reach[net]:
+                raise EcoError(f"a new load of {net} would stand {length:.1f} um from its driver, beyond its "
+                               f"{nets.full_reach[net]:.0f} um reach")
     for gate in gates:
         log(f"  {gate['master'].split('__')[-1]:8} at {gate['spare'].name} ({gate['spare'].x:.1f}, {gate['spare'].y:.1f})")
     return gates, longest
