@@ -162,6 +162,39 @@ proc clock_slew_violators {} {
   return $found
 }
 
+# Cells that stand within a tie cell's padding of one site
+# The antenna repair after detailed routing places its diodes without the padding that the placement gives conb_1, and
+# in R24 a diode stood against a lattice spare's tie cell. The repair lets such cells move, and the placement check
+# that follows it holds the padding.
+proc padding_breakers {} {
+  set block [ord::get_db_block]
+  set site [expr {round(0.46 * [$block getDbUnitsPerMicron])}]
+  set rows {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {__(fill|tapvpwrvgnd)_} [$master getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    if {[string match *__conb_1 [$master getName]]} {
+      lappend ties $inst
+    }
+  }
+  set found {}
+  foreach tie $ties {
+    set box [$tie getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 inst
+      if {$inst ne $tie && $x1 > [$box xMin] - $site && $x0 < [$box xMax] + $site} {
+        lappend found $inst
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
 # Count what sign-off would fail: setup and electrical limits in func, hold in merged, which holds the shift paths too
 # Only hold, electrical, clock slew and antenna misses are repaired here. Setup and skew are reported, since the tree and timing repair before routing own them.
 proc violations {} {
@@ -173,12 +206,13 @@ proc violations {} {
   set hold [sta::worst_slack -corner fast -min]
   set antennas [check_antennas -report_file $::env(HMU_ECO_OUT)/eco_antennas.log]
   set skew [clock_skew]
-  puts [format "eco: setup WNS %.3f ns, hold worst %.3f ns, %d slew or capacitance, %d clock slew, %d antenna violations, clk_pix skew %.3f ns" \
-    $setup $hold [llength $electrical] $clock_slews $antennas $skew]
+  set padding [llength [padding_breakers]]
+  puts [format "eco: setup WNS %.3f ns, hold worst %.3f ns, %d slew or capacitance, %d clock slew, %d antenna violations, clk_pix skew %.3f ns, %d cells in a tie cell's padding" \
+    $setup $hold [llength $electrical] $clock_slews $antennas $skew $padding]
   foreach entry $electrical {
     puts "eco: over the limit [join $entry { }]"
   }
-  return [expr {$hold < 0 || [llength $electrical] > 0 || $clock_slews > 0 || $antennas > 0}]
+  return [expr {$hold < 0 || [llength $electrical] > 0 || $clock_slews > 0 || $antennas > 0 || $padding > 0}]
 }
 
 # Extract: write the database unchanged and extract each corner
@@ -349,10 +383,14 @@ close $report
 read_mode merged
 repair_timing -hold -hold_margin 0.05
 
-# Legalize only the new, moved and resized cells
+# Legalize only the new, moved and resized cells, and those in a tie cell's padding
+set breakers [lmap inst [padding_breakers] {$inst getName}]
+if {[llength $breakers]} {
+  puts "eco: [llength $breakers] cells in a tie cell's padding to move: [join $breakers {, }]"
+}
 set unchanged {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $breakers} {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[dict exists $before_masters $name] && [dict get $before_masters $name] eq $master} {
