@@ -476,6 +476,24 @@ centre, in the gaps between the south-western SRAMs and the SRAM channels.
 The grid ignores where the logic is, so 11 of the 148 clusters have no
 logic cell within 100 um (R16), most of them east of the back halves.
 
+A cluster up to 100 um away is beyond the reach of the weakest gates. An
+``o41ai_1`` or another gate with three or four transistors in series at its
+output drives about 40 um of wire at the slow corner within the slew limit,
+so a patch that taps its output needs a repeater nearer than that. A second,
+finer set of spares therefore follows the logic: a ``buf_1`` with its own
+``conb_1`` at each point of a chessboard lattice of 30 um pitch (points
+(30 m, 30 n) um from the core's corner with m + n even) whose diamond of
+Manhattan radius 30 um holds a logic cell after global placement. Every logic
+cell then lies within 30 um of a lattice point. Points that fall on an SRAM,
+its channel, a blockage or a cluster get no repeater. These spares are named
+``spare_fMMM_NNN_0``, their tie cells ``spare_fMMM_NNN_tie``, and they are
+dont_touch like the clusters. In R25 the lattice holds 906 repeaters; 98
+points fell in keep-outs, which leaves 992 logic cells, beside the SRAM
+channels, whose nearest lattice point has none. Clusters and lattice together
+hold 2,460 spares (13,956 um2 without their tie cells, 4.0% of the cell area
+at placement). Legalizing around the lattice lengthened the placement's wire
+by 0.13% in a scratch legalization of R22's global placement.
+
 Revision B is made on these spares (eco/README.rst). In R22, on release
 1.4's base, its patch takes 55 of them: 12 for the logic, 40 repeaters
 (``buf_1`` 20, or an AND or OR with every input on the signal) that keep
@@ -633,6 +651,16 @@ the tree stage on one saved placement before it is routed.
   in the run records).
 - The leaf rounds that delay the earliest leaves stay, with the same 0.3 ns
   target.
+- Since release 1.5, before those rounds, the tree builder's delay buffers
+  come off the branches that end later than every branch without one. In
+  each round the buffer nearest the leaves of each such branch is taken out
+  where no leaf below it then falls before the earliest leaf of the tree, one
+  buffer a branch and round, until no branch qualifies. The builder places
+  those buffers to line each gated tree up with the rest, and on release
+  1.4's placement three of them put the skid entries' configuration
+  registers, behind their own gate, 0.33 ns after the latest leaf without
+  one. Timing repair runs after the tree, so the gates' enables, which see
+  their clock earlier, are repaired with the rest.
 
 Sign-off allows 0.15 ns of clock pin slew at the typical corner, which is
 about 0.22 ns at the slow corner. The flow holds 0.18 ns at the slow corner

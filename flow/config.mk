@@ -84,9 +84,6 @@ export POST_GLOBAL_ROUTE_TCL = $(HMU_ROOT)/flow/antennas.tcl
 # Vertical edges in the pin row above the south SRAMs keep one track or none beside the macro edge, and the SRAM outputs all leave through that row. The stock 30 rounds there ended with six edges one track over, still falling.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
-# Detailed route
-export PRE_DETAIL_ROUTE_TCL = $(HMU_ROOT)/flow/detail_route.tcl
-
 # Finishing
 # Metal fill stays on met1 to met4, from a copy of the platform's rules that flow/flow.mk writes
 export USE_FILL = 1
