@@ -400,3 +400,60 @@ folder.
      - The ECO takes up that pin's net, gives it new guides and routes again,
        up to five times, in both revisions.
      - R19 run again at bc8e945: the second route ran past the pin.
+
+Release 1.5 findings
+--------------------
+
+Release 1.5 mends two figures that release 1.4's layout (R22) made worse,
+and two faults that its runs met on the way. Each item below has a run;
+R26 is the release's ``make signoff`` from an empty build folder
+(runs/r26_release.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15-1
+     - Revision B's patch taps the output of lane 0's ``o41ai_1``, whose
+       reach at the slow corner is about 40 um, and the nearest free spare
+       repeater stood 103 um away: 1.505 ns and 19.13 fF on that net (R22).
+     - high
+     - Revision A carries a ``buf_1`` on a 30 um lattice wherever logic
+       lies (specification, Spare cells).
+     - R26: revision B's patch takes its first hops on lattice repeaters,
+       sign-off's electrical check passes on revision B.
+   * - R15-2
+     - Where no repeater chain within reach existed, the engine stretched a
+       hop to 1.4 times its reach or left the connection long with a
+       warning; a ``buf_1`` drove 271 um at 1.06 ns (R22).
+     - high
+     - No hop beyond the reach of the cell that drives it; a connection that
+       cannot be kept within reach stops the engine with an error.
+     - ``--self-test`` case ``gap``, which the engine of 2169417 patches
+       (``3 passed, 1 failed``); R26's engine log.
+   * - R15-3
+     - The tree builder's delay buffers ahead of the skid entries' gate made
+       those registers the latest of the tree, 4.04 ns against 3.98 ns in
+       release 1.3 (R22).
+     - medium
+     - The tree step takes delay buffers off the branches later than every
+       branch without one, where no leaf below falls before the earliest.
+     - Tree-stage trials on R22's placement; R26's skew check (latest
+       3.87 ns).
+   * - R15-4
+     - With the lattice, the incremental route after the antenna repair
+       stopped on one gcell edge one track over (GRT-0232, R23).
+     - high
+     - That repair may leave congestion to detailed routing.
+     - R26: detailed routing ends with 0 violations, sign-off DRC.
+   * - R15-5
+     - The antenna repair after detailed routing put a diode inside a lattice
+       tie cell's padding, which the ECO's placement check refused (R24).
+     - medium
+     - The ECO counts such cells as a reason to repair and lets them move.
+     - R26's ECO: the diode moved and the placement check passed.

@@ -6,11 +6,11 @@ with seven SRAMs and three lanes, closed at 80 MHz. Your chip places it four
 times, one instance for each stripe of the frame. The Haro-HMU
 specification gives its function and the Haro-HMU interface its ports and
 registers. This guide says how to place, feed, clock, time and test it.
-Every view and figure here comes from run R22, which laid the block out
-from an empty build folder with the repaired input stage and is release
-1.4, unless it names another run.
+Every view and figure here comes from run R26, which laid the block out
+from an empty build folder and is release 1.5, unless it names another
+run.
 
-Release 1.4 has two revisions. Revision A is the design with spare cells in
+Release 1.5 has two revisions. Revision A is the design with spare cells in
 its base layers. Revision B changes one rule: a pixel
 with M = 255 is saturated too, so it gets quality 0 and dilates like any
 flagged pixel. Ports, registers, latency and throughput are the same, and
@@ -66,36 +66,36 @@ ports are clocked together with the block's registers.
 
 Port budgets count from the mean ``clk_pix`` arrival at the block's
 registers, so sign-off's port slack does not move with the tree, but your
-chip balances its clock to that arrival. Release 1.4 clocks the block's
-``clk_pix`` registers within 0.03 ns of release 1.3 at every corner, so it
-needs no change to your clock balance where release 1.3 was balanced. Both
-clock them earlier than release 1.2.1, by 0.15 ns at the slow corner. In
-place of release 1.2.1, balance your chip's ``clk_pix`` to the new arrival,
-or the phase unit and the defect classifier clock the block late against
-their own registers, which costs setup at ``pix_in_`` and hold at
-``hgt_out_`` on your side. Each Liberty view notes its corner's mean
-arrival at the top of the file, taken with the constraints' late derate and
-no driver at the port (3.99, 2.23 and 1.49 ns at the slow, typical and fast
-corners in R22).
+chip balances its clock to that arrival. Release 1.5 clocks the block's
+``clk_pix`` registers earlier than release 1.4, by 0.15 ns at the slow
+corner, 0.08 ns at the typical and 0.06 ns at the fast corner, since its
+tree takes delay buffers off the latest branches; ``clk_reg`` stays within
+0.01 ns. In place of release 1.4 or 1.3, balance your chip's ``clk_pix`` to
+the new arrival, or the phase unit and the defect classifier clock the
+block late against their own registers, which costs setup at ``pix_in_``
+and hold at ``hgt_out_`` on your side. Each Liberty view notes its corner's
+mean arrival at the top of the file, taken with the constraints' late
+derate and no driver at the port (3.83, 2.14 and 1.43 ns at the slow,
+typical and fast corners in R26).
 
 Sign-off measured the mean arrival at the block's registers with a
 ``sky130_fd_sc_hd__buf_4`` driving each clock port and the constraints'
 derates:
 
-==================== ================== ================== ====================
-Clock, corner        Release 1.4 (R22)  Release 1.3 (R21)  Release 1.2.1 (R18)
-==================== ================== ================== ====================
-``clk_pix``, slow    3.87 ns            3.89 ns            4.02 ns
-``clk_pix``, typical 2.16 ns            2.17 ns            2.24 ns
-``clk_pix``, fast    1.44 ns            1.45 ns            1.50 ns
-``clk_reg``, slow    1.03 ns            1.07 ns            1.06 ns
-``clk_reg``, typical 0.58 ns            0.61 ns            0.60 ns
-``clk_reg``, fast    0.39 ns            0.41 ns            0.41 ns
-==================== ================== ================== ====================
+==================== ================== ================== ==================
+Clock, corner        Release 1.5 (R26)  Release 1.4 (R22)  Release 1.3 (R21)
+==================== ================== ================== ==================
+``clk_pix``, slow    3.72 ns            3.87 ns            3.89 ns
+``clk_pix``, typical 2.08 ns            2.16 ns            2.17 ns
+``clk_pix``, fast    1.39 ns            1.44 ns            1.45 ns
+``clk_reg``, slow    1.04 ns            1.03 ns            1.07 ns
+``clk_reg``, typical 0.59 ns            0.58 ns            0.61 ns
+``clk_reg``, fast    0.40 ns            0.39 ns            0.41 ns
+==================== ================== ================== ==================
 
-Over every ``clk_pix`` sink, SRAM clock pins included, the arrivals of R22
-spread from 3.56 to 4.04 ns at the slow corner, 2.03 to 2.30 ns at the typical
-and 1.39 to 1.58 ns at the fast corner (``make clock-skew`` with the extracted
+Over every ``clk_pix`` sink, SRAM clock pins included, the arrivals of R26
+spread from 3.38 to 3.87 ns at the slow corner, 1.93 to 2.20 ns at the typical
+and 1.33 to 1.52 ns at the fast corner (``make clock-skew`` with the extracted
 parasitics, without the port driver).
 
 Port timing
@@ -121,8 +121,8 @@ Every input is driven by a ``sky130_fd_sc_hd__buf_4`` in these budgets.
 Every output comes straight from a flip-flop, and every input lands in a
 register or a clock gate within the cycle. The longest such path runs from
 ``pix_in_valid`` through eight gates to the clock gate of the input skid
-register's configuration entries, with 0.30 ns of setup slack at the slow
-corner in R22. The block's port registers lie within 0.27 ns of the mean
+register's configuration entries, with 0.32 ns of setup slack at the slow
+corner in R26. The block's port registers lie within 0.24 ns of the mean
 arrival (sign-off's port skew), the latest being those configuration
 entries behind their gate. In scan shift every
 functional port has 5.0 ns each way on its clock, and ``scan_en`` has
@@ -140,7 +140,7 @@ of their own. Feed every full strap of VDD and of VSS at both ends. Met5 is
 the top layer of the kit, and your met5 cannot cross the straps, so the
 ends are the only place where your grid can meet them.
 
-The R22 sign-off found a static drop of 0.05% on each rail with every met5
+The R26 sign-off found a static drop of 0.05% on each rail with every met5
 strap held at the supply along its whole length. The drop along the straps
 from their ends, which the specification estimates under Power grid, and
 your own grid's drop add to it. Together they must stay within the
@@ -149,8 +149,9 @@ the ends of the straps. Feeding a strap from one end only quadruples the
 drop along it. Run your drop analysis with the block's straps fed where
 your grid meets them, not along their length.
 
-Plan for 131.2 mW for each instance at the workload, the R22 estimate at the
-typical corner (131.0 mW in release 1.3 and 138.0 mW in release 1.2.1). It counts each SRAM at its Liberty power plus the 8 mW that
+Plan for 130.5 mW for each instance at the workload, the R26 estimate at the
+typical corner (131.2 mW in release 1.4, 131.0 mW in release 1.3 and
+138.0 mW in release 1.2.1). It counts each SRAM at its Liberty power plus the 8 mW that
 the specification's drop limit assigns to it.
 
 Placement
@@ -158,8 +159,9 @@ Placement
 
 Pixel inputs sit on the west edge and heights on the east edge, both on
 met3. The register port, clocks, resets and scan pins sit on the south
-edge on met2. The pin list gives each pin's place. Release 1.4 moves 138
-of the 358 pins along their edges against release 1.3, by up to 82 um on
+edge on met2. The pin list gives each pin's place. Release 1.5 keeps
+release 1.4's pin places. Release 1.4 moved 138 of the 358 pins along
+their edges against release 1.3, by up to 82 um on
 the west edge, on the same edges and layers. The block keeps its
 cells and straps about 5 um inside its edges, and its SRAMs another 20 um
 inside that. Only the wires to its pins come closer to the edges, so the

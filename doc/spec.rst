@@ -487,22 +487,21 @@ Manhattan radius 30 um holds a logic cell after global placement. Every logic
 cell then lies within 30 um of a lattice point. Points that fall on an SRAM,
 its channel, a blockage or a cluster get no repeater. These spares are named
 ``spare_fMMM_NNN_0``, their tie cells ``spare_fMMM_NNN_tie``, and they are
-dont_touch like the clusters. In R25 the lattice holds 906 repeaters; 98
+dont_touch like the clusters. In R26 the lattice holds 906 repeaters; 98
 points fell in keep-outs, which leaves 992 logic cells, beside the SRAM
 channels, whose nearest lattice point has none. Clusters and lattice together
 hold 2,460 spares (13,956 um2 without their tie cells, 4.0% of the cell area
 at placement). Legalizing around the lattice lengthened the placement's wire
 by 0.13% in a scratch legalization of R22's global placement.
 
-Revision B is made on these spares (eco/README.rst). In R22, on release
-1.4's base, its patch takes 55 of them: 12 for the logic, 40 repeaters
-(``buf_1`` 20, or an AND or OR with every input on the signal) that keep
-most connections within their driver's reach at the slow corner, and 3
-that split connections breaking the antenna rule (1, 1, 1 and then 0
-violations over four rounds). In R21 it took 50 (12, 36 and 2). The grid
-is the same, but release 1.4's placement puts the flag logic of lanes 0
-and 2 about 100 um from the nearest cluster, beyond the reach of the
-``o41ai_1`` that drives it.
+Revision B is made on these spares (eco/README.rst). In R26, on release
+1.5's base, its patch takes 37 of them: 12 for the logic and 25 ``buf_1``
+repeaters, 22 of them on the lattice, that keep every connection within its
+driver's reach at the slow corner. One antenna violation after the first
+route was mended with the gate area of a spare beside the pin. In R22, on
+release 1.4's base and with clusters only, it took 55 (12, 40 repeaters and
+3 antenna splits) and still left lane 0's ``o41ai_1`` driving a repeater
+103 um away, beyond its reach.
 
 The spare flip-flops stay out of the scan chains and the clock tree. The
 placed-design check counts them apart from the chains and fails on any
@@ -755,6 +754,15 @@ Skew, slow / typical / fast      0.358 / 0.196 /   0.410 / 0.216 /
                                  0.148 ns          0.164 ns
 Latest arrival, slow             4.12 ns           3.98 ns
 ================================ ================= =================
+
+Release 1.4's repair added registers behind a gate of their own, whose
+tree the builder's delay buffers made the latest, and R22's arrivals spread
+from 3.56 to 4.04 ns. Release 1.5 takes those buffers off the late branches
+(above), and R26's arrivals spread from 3.38 to 3.87 ns at the slow corner
+(skew 0.488 ns), with a mean of 3.72 ns at sign-off against R22's 3.87 ns.
+The leaf rounds need fewer delay buffers with the latest leaf earlier, and
+the Clock group fell from 17.28 to 16.72 mW at the workload (R22, R26). The
+3.0 ns target stays missed.
 
 The skew limit is judged on the routed block with extracted parasitics, by
 ``make clock-skew`` at every corner, and the run records give each result.

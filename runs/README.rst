@@ -6,9 +6,11 @@ corner in ns, hold is the worst hold slack at the fast corner in ns, and
 area is the standard-cell area in um2 without the SRAMs. From R05 on, the
 figures are the sign-off run's, with extracted parasitics, and DRC is the
 count of the sign-off deck. ``signoff.csv`` holds the figures of the last
-recorded sign-off runs, R22's at c8d72a5 for both revisions (runs/r22_input_stage.rst).
-R19, R19-2 and R22-B2 carry their ECO check's own figures. Revision A's
-sign-off at c8d72a5 gave the figures of its sign-off at a8f9652. R09, R11, R12 and R12-E carry their ECO
+recorded sign-off runs, R26's at d5484b1 for both revisions (runs/r26_release.rst).
+R19, R19-2, R22-B2 and R24 at ffca918 carry their ECO check's own figures.
+R24 at 637712f went on in its own folder from the ECO, as an early run of
+R26, with the same figures. Revision A's sign-off of R22 at c8d72a5 gave
+the figures of its sign-off at a8f9652. R09, R11, R12 and R12-E carry their ECO
 check's own figures. R12-E is the ECO stage of 1fb359b alone, run again on
 R12's routed database (runs/r14_repeat.rst).
 
@@ -47,4 +49,9 @@ R22    a8f9652  A open, B fail       +0.305 0.00   +0.049 0         0     391,87
 R22-B  a8f9652  revision B, fail     -0.271        +0.049 0         0     391,875
 R22-B2 a9c61f1  B ECO, stopped       +0.302        +0.049
 R22-B3 c8d72a5  revision B, fail     +0.302 0.00   +0.049 0         0     391,875
+R23    55fef14  global route, stop                        1
+R24    ffca918  ECO, DPL-0033 stop   +0.315        +0.019 0
+R24    637712f  A open, B pass       +0.318 0.00   +0.048 0         0     398,110
+R26    d5484b1  A open, B pass       +0.318 0.00   +0.048 0         0     398,110
+R26-B  d5484b1  revision B, sign-off +0.317 0.00   +0.049 0         0     398,110
 ====== ======== ==================== ====== ====== ====== ========= ===== ========
